@@ -27,6 +27,7 @@ COMMON   := flow/config.tcl flow/stamp.sh
 
 .PHONY: all grade synth scan floorplan pdn global place ci-flow early check-floorplan image lanes clean-flow FORCE
 .PHONY: model-check xprop-check scan-check signoff-sources ci cts global_route route finish gds
+.PHONY: signoff size-check
 .DELETE_ON_ERROR:
 
 all: place
@@ -95,9 +96,9 @@ gds: $(BUILD)/9_final.gds
 
 # Stamps of the stages after placement
 $(BUILD)/.cts.hash: $(BUILD)/.placed.hash FORCE
-	@$(STAMP) $@ $< flow/cts.tcl sdc/chsim_flow.sdc sdc/chsim_func.sdc $(GRADE_TIMING) $(GRADE)/ndr.tcl $(COMMON)
+	@$(STAMP) $@ $< flow/cts.tcl flow/corners.tcl sdc/chsim_flow.sdc sdc/chsim_func.sdc $(GRADE_TIMING) $(GRADE)/ndr.tcl $(COMMON)
 $(BUILD)/.global_route.hash: $(BUILD)/.cts.hash FORCE
-	@$(STAMP) $@ $< flow/route_global.tcl $(COMMON)
+	@$(STAMP) $@ $< flow/route_global.tcl flow/corners.tcl $(COMMON)
 $(BUILD)/.detail_route.hash: $(BUILD)/.global_route.hash FORCE
 	@$(STAMP) $@ $< flow/route_detail.tcl $(COMMON)
 $(BUILD)/.final.hash: $(BUILD)/.detail_route.hash FORCE
@@ -169,6 +170,18 @@ ci:
 	$(MAKE) place
 	$(MAKE) early check-floorplan scan-check
 	$(MAKE) xprop-check
+
+# Full sign-off: the flow to GDS from whatever is missing, the sign-off run
+# and the project's own checks on the final layout
+SIGNOFF_OUT ?= build/signoff/chsim
+export SIGNOFF_OUT
+
+signoff: $(BUILD)/9_final.gds
+	scripts/signoff_steps.sh
+
+# Logic cells of the sign-off run against the specification's ceiling
+size-check:
+	python3 scripts/size_check.py $(SIGNOFF_OUT)/report.json signoff/chsim.limits.toml
 
 image: $(BUILD)/5_2_placed.odb
 	$(OPENROAD) flow/image.tcl > $(BUILD)/image.log 2>&1 || (tail -5 $(BUILD)/image.log; false)

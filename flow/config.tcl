@@ -32,6 +32,9 @@ set placement_density  0.55
 # trees for scan_en and the resets instead of long chains.
 set max_fanout  16
 set slew_margin 10
+# Nets into the memories run up to 800 um round the macros, where a buf_4
+# reaches 0.9 ns at the slow corner and slew repair alone left them (run R6)
+set max_wire_length 700
 set cap_margin  20
 set setup_margin           0.05
 set repair_tns_percent     100

@@ -1,7 +1,6 @@
 # Clock tree, post-tree timing repair and legal placement
 source flow/config.tcl
 
-set fast_lib $kit/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ff_n40C_1v95.lib
 set clock_buffers {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
 set root_buffer sky130_fd_sc_hd__clkbuf_16
 set leaf_buffer sky130_fd_sc_hd__clkbuf_8
@@ -9,15 +8,8 @@ set trunk_layers met3-met4
 set leaf_slew 0.22
 set hold_margin 0.03
 
-# Views at the slow and the fast corner. The constraints bring the slow
-# corner's derates, which are equal or more pessimistic for hold at the fast one.
-define_corners slow fast
-foreach corner {slow fast} lib [list $slow_lib $fast_lib] {
-  read_liberty -corner $corner $lib
-  foreach memory_lib $memory_libs { read_liberty -corner $corner $memory_lib }
-}
-read_db $build/5_2_placed.odb
-set_dont_use $dont_use_cells
+source flow/corners.tcl
+load_stage_corners 5_2_placed
 read_constraints
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -94,16 +86,7 @@ proc tree_summary {} {
   puts [format "worst slew at register and memory clock pins %.3f ns" [worst_slew [clock_sinks]]]
   puts [format "worst slew at tree cell inputs %.3f ns" [worst_slew [get_pins -of_objects [tree_cells] -filter "direction == input && is_clock"]]]
 
-  # Timing per corner
-  foreach corner {slow fast} {
-    set scene [sta::find_scene $corner]
-    foreach side {max min} {
-      puts [format "%-4s %s worst slack %.3f ns, total negative slack %.3f ns" $corner \
-        [expr {$side eq "max" ? "setup" : "hold "}] \
-        [expr {[sta::worst_slack_scene $scene $side] * 1e9}] \
-        [expr {[sta::total_negative_slack_scene_cmd $scene $side] * 1e9}]]
-    }
-  }
+  corner_slacks
   report_check_types -max_slew -max_capacitance -max_fanout -violators
 }
 
@@ -166,12 +149,15 @@ foreach round {1 2} {
   estimate_parasitics -placement
 }
 
-# Trunk rule on every clock net that drives no register or memory clock pin
+# Trunk rule on the clock nets above the leaf buffers: the clock ports' nets
+# and every tree net whose loads are all tree buffers. Nets into register,
+# memory or clock-gate clock pins are leaf nets and keep the default rule
+# (with the rule on the nets into clock gates, global routing stopped in
+# antenna rerouting with GRT-0183 on such a net, run R5).
 source $grade/ndr.tcl
 set rule [$block findNonDefaultRule clock_double]
 if {$rule eq "NULL"} { error "clock_tree: no rule clock_double in $grade/ndr.tcl" }
-set sinks {}
-foreach pin [clock_sinks] { dict set sinks [sta::sta_to_db_pin $pin] 1 }
+proc tree_instance {inst} { regexp {^(clkbuf|delaybuf|clkload)} [$inst getName] }
 set clock_nets [list [$block findNet clk_core] [$block findNet clk_stream]]
 foreach inst [$block getInsts] {
   if {[regexp {^(clkbuf|delaybuf)} [$inst getName]] || [string match *sdlclkp* [[$inst getMaster] getName]]} {
@@ -179,16 +165,19 @@ foreach inst [$block getInsts] {
   }
 }
 set trunk_drivers {}
+set leaf_nets 0
 foreach net $clock_nets {
-  set leaf 0
+  set trunk 1
   foreach iterm [$net getITerms] {
-    if {[dict exists $sinks $iterm]} { set leaf 1; break }
+    if {[$iterm isOutputSignal]} continue
+    if {![tree_instance [$iterm getInst]]} { set trunk 0; break }
   }
-  if {$leaf} continue
+  if {!$trunk} { incr leaf_nets; continue }
   $net setNonDefaultRule $rule
   set driver [$net getFirstOutput]
   if {$driver ne "NULL" && [regexp {^(clkbuf|delaybuf)} [[$driver getInst] getName]]} { lappend trunk_drivers [$driver getInst] }
 }
+puts "clock_tree: $leaf_nets leaf nets keep the default rule"
 puts "clock_tree: double width and spacing on [llength $trunk_drivers] trunk nets"
 
 # Trunk buffers out of the memory channels, so that the trunk keeps off the

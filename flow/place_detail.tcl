@@ -10,7 +10,7 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_rou
 # Repair
 estimate_parasitics -placement
 buffer_ports -inputs -outputs -buffer_cell $port_buffer
-repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin -max_wire_length $max_wire_length
 
 # Setup repair on the placed wires. The arithmetic stages that met their
 # target in synthesis lose 1 to 1.6 ns to placed wires, mostly in fanout and

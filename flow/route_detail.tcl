@@ -1,12 +1,26 @@
-# Detailed route on the global routes' guides
+# Detailed route on the global routes' guides, with antenna repair after it
 source flow/config.tcl
 
+set diode_master sky130_fd_sc_hd__diode_2
+set antenna_rounds 3
+
 load_stage 7_global_route
+set_placement_padding -masters $tie_master -left 1 -right 1
 
 # The clock trunk keeps its rule from the tree stage. Violations of every
 # iteration go to one report, overwritten as the router proceeds.
 set_routing_layers -signal $min_routing_layer-$max_routing_layer
 detailed_route -output_drc $build/8_route_drc.rpt -drc_report_iter_step 1 -verbose 1
+
+# Antenna violations that the routed wires show get diodes and another
+# detailed route, a few rounds at most
+for {set round 1} {$round <= $antenna_rounds} {incr round} {
+  set violations [check_antennas -report_file $build/8_antennas_$round.rpt]
+  puts "detailed route: antenna round $round, $violations nets in violation"
+  if {$violations == 0} break
+  repair_antennas $diode_master -iterations 1 -ratio_margin 30
+  detailed_route -output_drc $build/8_route_drc.rpt -verbose 1
+}
 
 # Record
 proc detail_summary {} {
@@ -17,8 +31,8 @@ proc detail_summary {} {
   }
   close $handle
   puts "detailed route: $violations violations left"
+  puts "detailed route: [check_antennas -report_file $::build/8_antennas.rpt] nets with antenna violations"
   report_design_area
 }
-check_antennas -report_file $build/8_antennas.rpt
 tee -file $build/8_detail_route.rpt -quiet detail_summary
 save_stage 8_detail_route

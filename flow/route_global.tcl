@@ -1,10 +1,13 @@
-# Global route, antenna repair and the timing on global routes
+# Global route, timing repair on the global routes, antenna repair and the
+# timing on the final global routes
 source flow/config.tcl
+source flow/corners.tcl
 
 set trunk_layers met3-met4
 set diode_master sky130_fd_sc_hd__diode_2
+set hold_margin 0.03
 
-load_stage 6_cts
+load_stage_corners 6_cts
 set ::clock_tree_built 1
 read_constraints
 set_wire_estimates
@@ -20,28 +23,45 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $trunk_l
 set_global_routing_layer_adjustment met1 0.45
 set_global_routing_layer_adjustment met2 0.35
 
-# Route. The run stops on overflow, with the congestion report left behind.
-# Where a round of repair leaves overflow, the router drops the rule of a
-# clock net and starts again, so shorter rounds finish sooner.
-global_route -congestion_iterations 20 -congestion_report_file $build/7_congestion.rpt -verbose
-
-# Antennas. The memories' run-time LEFs give their inputs a gate area, so
-# nets into the memories are repaired too. Diodes are legalized with the
-# tie cells kept apart from their neighbours (npc.2).
+# Tie cells are kept apart from their neighbours (npc.2) at every legalization
 set_placement_padding -masters $tie_master -left 1 -right 1
-repair_antennas $diode_master -iterations 5 -ratio_margin 30
-check_antennas -report_file $build/7_antennas.rpt
 
-# Timing on the global routes
-estimate_parasitics -global_routing
 proc routed_summary {} {
-  puts "slow corner (ss_100C_1v60), grade derates, parasitics from global routes, propagated clocks"
+  puts "slow (ss_100C_1v60) and fast (ff_n40C_1v95) corners, grade derates, parasitics from global routes, propagated clocks"
   report_design_area
-  report_wns
-  report_tns
-  report_worst_slack -max
-  report_worst_slack -min
+  corner_slacks
   report_check_types -max_slew -max_capacitance -max_fanout -violators
 }
+
+# Route. The run stops on overflow, with the congestion report left behind.
+global_route -congestion_iterations 20 -congestion_report_file $build/7_congestion.rpt -verbose
+estimate_parasitics -global_routing
+tee -file $build/7_1_routed.rpt -quiet routed_summary
+
+# Repair on the global routes: slews and loads, then setup at the slow
+# corner with a margin for the difference between global and detailed
+# routes, then hold at both corners. The router follows incrementally.
+global_route -start_incremental
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin -max_wire_length $max_wire_length
+repair_timing -setup -setup_margin $setup_margin -repair_tns $repair_tns_percent -max_utilization $max_repair_utilization
+repair_timing -hold -hold_margin $hold_margin -max_utilization $max_repair_utilization
+detailed_placement
+check_placement -verbose
+global_route -end_incremental -congestion_report_file $build/7_congestion_repair.rpt
+
+# Antennas. The memories' run-time LEFs give their inputs a gate area, so
+# nets into the memories are repaired too.
+repair_antennas $diode_master -iterations 5 -ratio_margin 30
+
+# Diodes load the nets that they protect, and on long nets into clock-gate
+# enables they broke the slew limit (run R6)
+global_route -start_incremental
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin -max_wire_length $max_wire_length
+detailed_placement
+global_route -end_incremental
+check_antennas -report_file $build/7_antennas.rpt
+
+# Timing on the final global routes
+estimate_parasitics -global_routing
 tee -file $build/7_global_route.rpt -quiet routed_summary
 save_stage 7_global_route

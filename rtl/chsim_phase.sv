@@ -2,8 +2,9 @@
 // phases while it sweeps that mode, and once it has finished with the mode for
 // the current sample, the mode is stepped by its active words. Modes are
 // stepped one per cycle, lowest first, so one pair of adders serves all four.
-// The operands are registered ahead of the adders, so a step takes three
-// cycles from the mode's end to the new phase.
+// Each add is split over two cycles, the low halves with the operand
+// registers and the high halves after them, so a step takes three cycles from
+// the mode's end to the new phase.
 module chsim_phase (
   input  logic             clk,
   input  logic             rst,
@@ -59,13 +60,17 @@ module chsim_phase (
     step_mode <= due_mode;
   end
 
-  // Operands of the step
+  // Operands of the step. The low halves are added as the operands are
+  // registered, and only the high halves and the carry are left for the cycle
+  // that writes the phase.
   logic        write_step;
   logic [1:0]  write_mode;
-  logic [31:0] shift_operand;
-  logic [31:0] shift_increment;
-  logic [31:0] slope_operand;
-  logic [31:0] slope_increment;
+  logic [16:0] shift_low;
+  logic [15:0] shift_operand;
+  logic [15:0] shift_increment;
+  logic [16:0] slope_low;
+  logic [15:0] slope_operand;
+  logic [15:0] slope_increment;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -74,16 +79,18 @@ module chsim_phase (
       write_step <= step;
     end
     write_mode      <= step_mode;
-    shift_operand   <= shift_acc[step_mode];
-    shift_increment <= shift_word[step_mode];
-    slope_operand   <= slope_acc[step_mode];
-    slope_increment <= slope_word[step_mode];
+    shift_low       <= {1'b0, shift_acc[step_mode][15:0]} + {1'b0, shift_word[step_mode][15:0]};
+    shift_operand   <= shift_acc[step_mode][31:16];
+    shift_increment <= shift_word[step_mode][31:16];
+    slope_low       <= {1'b0, slope_acc[step_mode][15:0]} + {1'b0, slope_word[step_mode][15:0]};
+    slope_operand   <= slope_acc[step_mode][31:16];
+    slope_increment <= slope_word[step_mode][31:16];
   end
 
   // Reset clears the shared sums and opens all four gates, so the registers
   // need no reset gates of their own
-  assign shift_next = rst ? 32'd0 : shift_operand + shift_increment;
-  assign slope_next = rst ? 32'd0 : slope_operand + slope_increment;
+  assign shift_next = rst ? 32'd0 : {shift_operand + shift_increment + 16'(shift_low[16]), shift_low[15:0]};
+  assign slope_next = rst ? 32'd0 : {slope_operand + slope_increment + 16'(slope_low[16]), slope_low[15:0]};
 
   // Phase registers, one gated clock per mode
   for (genvar m = 0; m < 4; m++) begin : g_mode
