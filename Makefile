@@ -27,7 +27,7 @@ COMMON   := flow/config.tcl flow/stamp.sh
 
 .PHONY: all grade synth scan floorplan pdn global place ci-flow early check-floorplan image lanes clean-flow FORCE
 .PHONY: model-check xprop-check scan-check signoff-sources ci cts global_route route finish gds
-.PHONY: signoff size-check
+.PHONY: signoff size-check eco
 .DELETE_ON_ERROR:
 
 all: place
@@ -91,6 +91,7 @@ $(BUILD)/5_2_placed.odb: $(BUILD)/.placed.hash $(BUILD)/5_1_global.odb
 cts: $(BUILD)/6_cts.odb
 global_route: $(BUILD)/7_global_route.odb
 route: $(BUILD)/8_detail_route.odb
+eco: $(BUILD)/8_1_eco.odb
 finish: $(BUILD)/9_final.odb
 gds: $(BUILD)/9_final.gds
 
@@ -101,7 +102,9 @@ $(BUILD)/.global_route.hash: $(BUILD)/.cts.hash FORCE
 	@$(STAMP) $@ $< flow/route_global.tcl flow/corners.tcl $(COMMON)
 $(BUILD)/.detail_route.hash: $(BUILD)/.global_route.hash FORCE
 	@$(STAMP) $@ $< flow/route_detail.tcl $(COMMON)
-$(BUILD)/.final.hash: $(BUILD)/.detail_route.hash FORCE
+$(BUILD)/.eco.hash: $(BUILD)/.detail_route.hash FORCE
+	@$(STAMP) $@ $< flow/eco.tcl flow/corners.tcl sdc/chsim_flow.sdc sdc/chsim_func.sdc $(GRADE_TIMING) PDK_ROOT=$(PDK_ROOT) $(COMMON)
+$(BUILD)/.final.hash: $(BUILD)/.eco.hash FORCE
 	@$(STAMP) $@ $< flow/finish.tcl $(COMMON)
 $(BUILD)/.gds.hash: $(BUILD)/.final.hash FORCE
 	@$(STAMP) $@ $< flow/gds.py PDK_ROOT=$(PDK_ROOT)
@@ -119,7 +122,11 @@ $(BUILD)/8_detail_route.odb: $(BUILD)/.detail_route.hash $(BUILD)/7_global_route
 	$(OPENROAD) flow/route_detail.tcl > $(BUILD)/8_detail_route.log 2>&1 || (tail -20 $(BUILD)/8_detail_route.log; false)
 	@cat $(BUILD)/8_detail_route.rpt
 
-$(BUILD)/9_final.odb: $(BUILD)/.final.hash $(BUILD)/8_detail_route.odb
+$(BUILD)/8_1_eco.odb: $(BUILD)/.eco.hash $(BUILD)/8_detail_route.odb
+	$(OPENROAD) flow/eco.tcl > $(BUILD)/8_1_eco.log 2>&1 || (tail -20 $(BUILD)/8_1_eco.log; false)
+	@cat $(BUILD)/8_1_eco.rpt
+
+$(BUILD)/9_final.odb: $(BUILD)/.final.hash $(BUILD)/8_1_eco.odb
 	$(OPENROAD) flow/finish.tcl > $(BUILD)/9_final.log 2>&1 || (tail -20 $(BUILD)/9_final.log; false)
 	@cat $(BUILD)/9_final.rpt
 

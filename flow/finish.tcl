@@ -3,7 +3,7 @@ source flow/config.tcl
 
 set fill_masters {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
 
-load_stage 8_detail_route
+load_stage 8_1_eco
 
 # Plain fill cells only: they carry no metal above the rails, so they can
 # follow the router. Decap cells would bring li1 next to routed wires.

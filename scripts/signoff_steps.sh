@@ -24,9 +24,11 @@ step() {
   printf '%-16s %-4s %5d s  %s\n' "$name" "$status" $(( $(date +%s) - start )) "$*" | tee -a "$summary"
 }
 
-# The sign-off verdict OPEN exits 0, so the verdict line itself is checked
+# The sign-off verdict OPEN exits 0, so the verdict line itself is checked.
+# SIGNOFF_ARGS=--record renews runs/signoff.csv after a change that moves
+# the main figures.
 signoff_verdict() {
-  signoff run signoff/chsim.toml --out "$SIGNOFF_OUT" -j "${THREADS:-8}" 2>&1 | tee "$build/signoff_run.log"
+  signoff run signoff/chsim.toml --out "$SIGNOFF_OUT" -j "${THREADS:-8}" ${SIGNOFF_ARGS:-} 2>&1 | tee "$build/signoff_run.log"
   tail -1 "$build/signoff_run.log" | grep -q "^SIGNOFF PASS"
 }
 

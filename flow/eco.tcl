@@ -1,0 +1,108 @@
+# Timing and slew repair on the routed database, with extracted parasitics
+source flow/config.tcl
+source flow/corners.tcl
+
+set diode_master sky130_fd_sc_hd__diode_2
+set eco_setup_margin 0.02
+set eco_hold_margin  0.02
+set rules_dir $::env(PDK_ROOT)/sky130A/libs.tech/openlane
+
+load_stage_corners 8_detail_route
+set ::clock_tree_built 1
+read_constraints
+set block [ord::get_db_block]
+set_placement_padding -masters $tie_master -left 1 -right 1
+
+# Extraction with the kit's rules, maximum RC at the slow corner and
+# minimum RC at the fast one, as sign-off extracts
+define_process_corner -ext_model_index 0 X
+proc extract_corners {tag} {
+  foreach corner {slow fast} rules {max min} {
+    extract_parasitics -ext_model_file $::rules_dir/rules.openrcx.sky130A.$rules.calibre
+    write_spef $::build/8_1_eco_${tag}_$corner.spef
+  }
+  foreach corner {slow fast} { read_spef -corner $corner $::build/8_1_eco_${tag}_$corner.spef }
+}
+
+proc eco_summary {} {
+  puts "slow (ss_100C_1v60) and fast (ff_n40C_1v95) corners, grade derates, extracted parasitics, propagated clocks"
+  report_design_area
+  corner_slacks
+  report_check_types -max_slew -max_capacitance -max_fanout -violators
+}
+
+# Each net's pins by name, to find the nets that the repair touched
+proc net_pins {} {
+  set pins {}
+  foreach net [$::block getNets] {
+    set names {}
+    foreach iterm [$net getITerms] {
+      lassign [$iterm getAvgXY] found x y
+      lappend names "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]@$x,$y"
+    }
+    dict set pins [$net getName] [lsort $names]
+  }
+  return $pins
+}
+
+extract_corners before
+tee -file $build/8_1_eco_before.rpt -quiet eco_summary
+
+set slow [sta::find_scene slow]
+set fast [sta::find_scene fast]
+set violations [expr {[sta::worst_slack_scene $slow max] < 0 || [sta::worst_slack_scene $slow min] < 0 || \
+  [sta::worst_slack_scene $fast min] < 0 || [sta::max_slew_violation_count] > 0 || [sta::max_capacitance_violation_count] > 0}]
+
+if {$violations} {
+  set before [net_pins]
+
+  # Cells already placed stay where they are, and only new and resized
+  # cells are legalized around them
+  set masters {}
+  foreach inst [$block getInsts] { dict set masters [$inst getName] [[$inst getMaster] getName] }
+
+  global_route -start_incremental
+  repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+  repair_timing -setup -setup_margin $eco_setup_margin -repair_tns $repair_tns_percent -max_utilization $max_repair_utilization
+  repair_timing -hold -hold_margin $eco_hold_margin -max_utilization $max_repair_utilization
+
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName] && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked { $inst setPlacementStatus PLACED }
+  check_placement -verbose
+
+  # Wires of the nets whose pins changed or moved are routed again
+  set after [net_pins]
+  set rerouted 0
+  dict for {name pins} $after {
+    if {[dict exists $before $name] && [dict get $before $name] eq $pins} continue
+    set net [$block findNet $name]
+    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+    incr rerouted
+  }
+  puts "eco: [expr {[llength [$block getInsts]] - [dict size $masters]}] cells added, $rerouted nets to route again"
+  global_route -end_incremental
+  set_routing_layers -signal $min_routing_layer-$max_routing_layer
+  detailed_route -output_drc $build/8_1_eco_drc.rpt -verbose 1
+
+  # Rerouted long nets can break the antenna rule again
+  foreach round {1 2} {
+    if {[check_antennas] == 0} break
+    repair_antennas $diode_master -iterations 1 -ratio_margin 30
+    detailed_route -output_drc $build/8_1_eco_drc.rpt -verbose 1
+  }
+
+  extract_corners after
+} else {
+  puts "eco: no violations, the routed database is kept as it is"
+}
+
+tee -file $build/8_1_eco.rpt -quiet eco_summary
+save_stage 8_1_eco
