@@ -67,6 +67,7 @@ module chsim #(
     .clk_core       (clk_core),
     .core_rst       (core_rst),
     .core_hold      (core_hold),
+    .scan_en        (scan_en),
     .s_axis_tdata   (s_axis_tdata),
     .s_axis_tdest   (s_axis_tdest),
     .s_axis_tuser   (s_axis_tuser),
@@ -101,6 +102,7 @@ module chsim #(
   ) u_cfg_decoder (
     .clk              (clk_core),
     .rst              (core_rst),
+    .scan_en          (scan_en),
     .cfg_valid        (cfg_valid),
     .cfg_data         (cfg_data),
     .cfg_ready        (cfg_ready),
@@ -153,6 +155,7 @@ module chsim #(
     .clk_core      (clk_core),
     .core_rst      (core_rst),
     .core_hold     (core_hold),
+    .scan_en       (scan_en),
     .clk_stream    (clk_stream),
     .stream_rst    (stream_rst),
     .result_valid  (result_valid),

@@ -9,6 +9,7 @@ module chsim_cfg_decoder #(
 ) (
   input  logic             clk,
   input  logic             rst,
+  input  logic             scan_en,
   input  logic             cfg_valid,
   input  logic [31:0]      cfg_data,
   output logic             cfg_ready,
@@ -177,14 +178,36 @@ module chsim_cfg_decoder #(
     end
   end
 
-  // Header and packet buffer
-  always_ff @(posedge clk) begin
-    if (state == IDLE && cfg_valid) begin
-      header <= cfg_data;
+  // Header and packet buffer, each word on its own gated clock
+  logic header_clk;
+
+  chsim_clock_gate u_header_gate (
+    .clk         (clk),
+    .enable      (rst | (state == IDLE && cfg_valid)),
+    .test_enable (scan_en),
+    .gated_clk   (header_clk)
+  );
+
+  always_ff @(posedge header_clk) begin
+    header <= cfg_data;
+  end
+
+  for (genvar word = 0; word < 16; word++) begin : g_buffer
+    logic        word_clk;
+    logic [31:0] word_data;
+
+    chsim_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (rst | (state == COLLECT && cfg_valid && word_index == 4'(word))),
+      .test_enable (scan_en),
+      .gated_clk   (word_clk)
+    );
+
+    always_ff @(posedge word_clk) begin
+      word_data <= cfg_data;
     end
-    if (state == COLLECT && cfg_valid) begin
-      buffer[word_index] <= cfg_data;
-    end
+
+    assign buffer[word] = word_data;
   end
 
   // Write bus
@@ -200,11 +223,18 @@ module chsim_cfg_decoder #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (state == COPY) begin
-      address_q <= header_address[5:0] + 6'(word_index);
-      wdata_q   <= buffer[word_index];
-    end
+  logic copy_clk;
+
+  chsim_clock_gate u_copy_gate (
+    .clk         (clk),
+    .enable      (rst | (state == COPY)),
+    .test_enable (scan_en),
+    .gated_clk   (copy_clk)
+  );
+
+  always_ff @(posedge copy_clk) begin
+    address_q <= header_address[5:0] + 6'(word_index);
+    wdata_q   <= buffer[word_index];
   end
 
   assign cfg_write = write_q;
@@ -248,10 +278,17 @@ module chsim_cfg_decoder #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (state == STATUS_LATCH) begin
-      status_q <= {dropped_count, reject_count[1], reject_count[0], broken_count};
-    end
+  logic status_clk;
+
+  chsim_clock_gate u_status_gate (
+    .clk         (clk),
+    .enable      (rst | (state == STATUS_LATCH)),
+    .test_enable (scan_en),
+    .gated_clk   (status_clk)
+  );
+
+  always_ff @(posedge status_clk) begin
+    status_q <= {dropped_count, reject_count[1], reject_count[0], broken_count};
   end
 
   assign status_valid = state == STATUS_OFFER;

@@ -39,9 +39,10 @@ module chsim_doppler_filter (
   localparam logic signed [19:0] INIT_FACTOR = 20'sh70000;
   localparam logic [WIDTH-1:0] ROUNDING = WIDTH'(524288);
 
-  // Sum of -2^(20+2k) over the eight Booth rows, modulo 2^36, which stands in
-  // for the rows' sign extension
-  localparam logic [WIDTH-1:0] SIGN_OFFSET = WIDTH'(43691) << 20;
+  // Sum of -2^(b+2k) over the eight Booth rows of a b-bit multiplicand,
+  // modulo 2^36, which stands in for the rows' sign extension
+  localparam logic [WIDTH-1:0] SIGN_OFFSET_20 = WIDTH'(43691) << 20;
+  localparam logic [WIDTH-1:0] SIGN_OFFSET_18 = WIDTH'(240299) << 18;
 
   typedef logic [WIDTH-1:0] row_t;
 
@@ -50,17 +51,19 @@ module chsim_doppler_filter (
     return {(a & b | a & c | b & c) << 1, a ^ b ^ c};
   endfunction
 
-  // Radix-4 Booth rows of x*y, eight digits of x. Each row keeps 21 bits with
-  // its sign bit inverted, and the last row holds the sign offset and the +1s
-  // that complete the negated rows.
+  // Radix-4 Booth rows of x*y, eight digits of x, for a y of 20 or 18 bits.
+  // Each row keeps one bit more than y with its sign bit inverted, and the
+  // last row holds the sign offset and the +1s that complete the negated rows.
   function automatic logic [8:0][WIDTH-1:0] booth_rows(input logic signed [15:0] x,
-                                                        input logic signed [19:0] y);
+                                                        input logic signed [19:0] y,
+                                                        input int                 y_bits);
     logic [8:0][WIDTH-1:0] rows;
     logic [2:0]            digit;
     logic [20:0]           magnitude;
     logic [20:0]           term;
+    logic [WIDTH-1:0]      row;
 
-    rows[8] = SIGN_OFFSET;
+    rows[8] = y_bits == 18 ? SIGN_OFFSET_18 : SIGN_OFFSET_20;
     for (int k = 0; k < 8; k++) begin
       digit = {x[2*k+1], x[2*k], k == 0 ? 1'b0 : x[2*k-1]};
       case (digit)
@@ -69,7 +72,9 @@ module chsim_doppler_filter (
         default:                        magnitude = '0;
       endcase
       term = digit[2] ? ~magnitude : magnitude;
-      rows[k] = WIDTH'({~term[20], term[19:0]}) << (2*k);
+      row = WIDTH'(term) & ((WIDTH'(1) << y_bits) - WIDTH'(1));
+      row[y_bits] = ~term[y_bits];
+      rows[k] = row << (2*k);
       rows[8][2*k] = digit[2];
     end
     return rows;
@@ -159,8 +164,8 @@ module chsim_doppler_filter (
   // Coefficients
   logic [13:0]        count_low;
   logic [13:0]        count_high;
-  logic signed [19:0] coef_a;
-  logic signed [19:0] coef_b;
+  logic signed [17:0] coef_a;
+  logic signed [17:0] coef_b;
   logic signed [19:0] coef_w;
 
   assign count_low  = {1'b0, tap_count};
@@ -171,11 +176,11 @@ module chsim_doppler_filter (
       coef_a <= '0;
       coef_b <= '0;
     end else if (tap_update) begin
-      coef_a <= 20'(signed'(tap_newer ? a2 : a1));
-      coef_b <= 20'(signed'(tap_newer ? a1 : a2));
+      coef_a <= tap_newer ? a2 : a1;
+      coef_b <= tap_newer ? a1 : a2;
     end else begin
-      coef_a <= {6'b0, tap_newer ? count_high : count_low};
-      coef_b <= {6'b0, tap_newer ? count_low : count_high};
+      coef_a <= {4'b0, tap_newer ? count_high : count_low};
+      coef_b <= {4'b0, tap_newer ? count_low : count_high};
     end
     coef_w <= tap_init ? INIT_FACTOR : {2'b0, b0};
   end
@@ -215,12 +220,12 @@ module chsim_doppler_filter (
     logic signed [15:0]    newest_6;
 
     always_ff @(posedge clk) begin
-      state_rows <= reduce_18({booth_rows(sample_b, coef_b), booth_rows(sample_a, coef_a)});
+      state_rows <= reduce_18({booth_rows(sample_b, 20'(coef_b), 18), booth_rows(sample_a, 20'(coef_a), 18)});
       newest_6   <= newer[5] ? sample_b : sample_a;
     end
 
     always_ff @(posedge update_clk) begin
-      noise_rows <= reduce_9(booth_rows(noise, coef_w));
+      noise_rows <= reduce_9(booth_rows(noise, coef_w, 20));
     end
 
     // State sum, noise product and gain

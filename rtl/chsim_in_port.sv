@@ -11,6 +11,7 @@ module chsim_in_port #(
   input  logic                   clk_core,
   input  logic                   core_rst,
   input  logic                   core_hold,
+  input  logic                   scan_en,
   input  logic [31:0]            s_axis_tdata,
   input  logic [1:0]             s_axis_tdest,
   input  logic                   s_axis_tuser,
@@ -84,10 +85,27 @@ module chsim_in_port #(
     end
   end
 
-  always_ff @(posedge clk_stream) begin
-    if (write_enable) begin
-      storage[write_bin[3:0]] <= {s_axis_tuser, s_axis_tdest, s_axis_tdata};
+  // Storage, one gated clock per slot. The blocks keep the name storage,
+  // which the crossing constraints match.
+  logic [DEPTH-1:0] slot_clk;
+
+  for (genvar slot = 0; slot < DEPTH; slot++) begin : g_slot_gate
+    chsim_clock_gate u_gate (
+      .clk         (clk_stream),
+      .enable      (stream_rst | (write_enable & (write_bin[3:0] == 4'(slot)))),
+      .test_enable (scan_en),
+      .gated_clk   (slot_clk[slot])
+    );
+  end
+
+  for (genvar slot = 0; slot < DEPTH; slot++) begin : storage_slot
+    logic [34:0] word;
+
+    always_ff @(posedge slot_clk[slot]) begin
+      word <= {s_axis_tuser, s_axis_tdest, s_axis_tdata};
     end
+
+    assign storage[slot] = word;
   end
 
   // Head of the FIFO
@@ -180,13 +198,23 @@ module chsim_in_port #(
   // An empty holding register follows the FIFO head, which keeps the
   // dispatch decision off the enables of its data flops. It loads only while
   // the FIFO is not empty, because the stream side may be writing the head
-  // slot of an empty FIFO.
-  always_ff @(posedge clk_core) begin
-    for (int lane = 0; lane < LANES; lane++) begin
-      if (!holding_full[lane] && !empty) begin
-        holding_data[lane] <= head[31:0];
-      end
+  // slot of an empty FIFO, and in reset, when its word is never used.
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_holding
+    logic        holding_clk;
+    logic [31:0] holding_word;
+
+    chsim_clock_gate u_gate (
+      .clk         (clk_core),
+      .enable      (core_rst | (~holding_full[lane] & ~empty)),
+      .test_enable (scan_en),
+      .gated_clk   (holding_clk)
+    );
+
+    always_ff @(posedge holding_clk) begin
+      holding_word <= head[31:0];
     end
+
+    assign holding_data[lane] = holding_word;
   end
 
   assign sample_valid  = holding_full;

@@ -47,11 +47,17 @@ module chsim_lane #(
   assign start  = (accept & ~sample_commit) | commit_start;
 
   logic [31:0] sample_word;
+  logic        sample_clk;
 
-  always_ff @(posedge clk) begin
-    if (accept) begin
-      sample_word <= sample_data;
-    end
+  chsim_clock_gate u_sample_gate (
+    .clk         (clk),
+    .enable      (rst | accept),
+    .test_enable (scan_en),
+    .gated_clk   (sample_clk)
+  );
+
+  always_ff @(posedge sample_clk) begin
+    sample_word <= sample_data;
   end
 
   // Shadow and active configuration
@@ -465,6 +471,7 @@ module chsim_lane #(
   ) u_noise (
     .clk     (pipe_clk),
     .rst     (rst),
+    .scan_en (scan_en),
     .advance (noise_advance),
     .noise_i (noise_i),
     .noise_q (noise_q)
@@ -495,21 +502,28 @@ module chsim_lane #(
     .write_data    (state_write_data)
   );
 
-  // Profile breakpoints, zero for the empty tap
-  logic [7:0][15:0] mode_points;
-  logic [2:0]       point_index;
-  logic [2:0]       point_next;
-  logic [15:0]      point_low;
-  logic [15:0]      point_high;
-  logic [12:0]      fraction;
+  // Profile breakpoints, zero for the empty tap. Word v holds p[2v] and
+  // p[2v+1], so of the pair p[j], p[j+1] the odd point is always in word j/2
+  // and the even one in word (j+1)/2, and each needs one select only. For
+  // j = 7 both points are p[7].
+  logic [2:0]  point_index;
+  logic [1:0]  even_word;
+  logic [15:0] odd_point;
+  logic [15:0] even_point;
+  logic        odd_first;
+  logic [15:0] point_low;
+  logic [15:0] point_high;
+  logic [12:0] fraction;
 
-  assign mode_points = breakpoint[profile_mode];
   assign point_index = profile_position[15:13];
-  assign point_next  = point_index == 3'd7 ? 3'd7 : point_index + 3'd1;
+  assign even_word   = 2'((point_index + 3'd1) >> 1);
+  assign odd_point   = breakpoint[profile_mode][{point_index[2:1], 1'b1}];
+  assign even_point  = breakpoint[profile_mode][{even_word, 1'b0}];
+  assign odd_first   = point_index[0];
 
   always_ff @(posedge pipe_clk) begin
-    point_low  <= profile_zero ? 16'd0 : mode_points[point_index];
-    point_high <= profile_zero ? 16'd0 : mode_points[point_next];
+    point_low  <= profile_zero ? 16'd0 : odd_first ? odd_point : even_point;
+    point_high <= profile_zero ? 16'd0 : (odd_first && point_index != 3'd7) ? even_point : odd_point;
     fraction   <= profile_position[12:0];
   end
 
@@ -545,6 +559,7 @@ module chsim_lane #(
   chsim_mac u_mac (
     .clk       (pipe_clk),
     .rst       (rst),
+    .scan_en   (scan_en),
     .tap_valid (mac_valid),
     .tap_first (mac_first),
     .tap_last  (mac_last),

@@ -6,6 +6,7 @@
 module chsim_mac (
   input  logic        clk,
   input  logic        rst,
+  input  logic        scan_en,
   input  logic        tap_valid,
   input  logic        tap_first,
   input  logic        tap_last,
@@ -218,11 +219,18 @@ module chsim_mac (
     return {carry_out[3:0], result};
   endfunction
 
-  always_ff @(posedge clk) begin
-    if (valid_pipe[1]) begin
-      {pending_i, acc_i} <= accumulate(acc_i, pending_i, first_pipe[1], term_i);
-      {pending_q, acc_q} <= accumulate(acc_q, pending_q, first_pipe[1], term_q);
-    end
+  logic acc_clk;
+
+  chsim_clock_gate u_acc_gate (
+    .clk         (clk),
+    .enable      (rst | valid_pipe[1]),
+    .test_enable (scan_en),
+    .gated_clk   (acc_clk)
+  );
+
+  always_ff @(posedge acc_clk) begin
+    {pending_i, acc_i} <= accumulate(acc_i, pending_i, first_pipe[1], term_i);
+    {pending_q, acc_q} <= accumulate(acc_q, pending_q, first_pipe[1], term_q);
   end
 
   // Pending carries added to their segments; the carries this leaves are
@@ -281,11 +289,18 @@ module chsim_mac (
     end
   endfunction
 
-  always_ff @(posedge clk) begin
-    if (sum_ready) begin
-      sum_i <= finish(partial_i);
-      sum_q <= finish(partial_q);
-    end
+  logic sum_clk;
+
+  chsim_clock_gate u_sum_gate (
+    .clk         (clk),
+    .enable      (rst | sum_ready),
+    .test_enable (scan_en),
+    .gated_clk   (sum_clk)
+  );
+
+  always_ff @(posedge sum_clk) begin
+    sum_i <= finish(partial_i);
+    sum_q <= finish(partial_q);
   end
 
 endmodule

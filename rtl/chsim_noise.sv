@@ -7,6 +7,7 @@ module chsim_noise #(
 ) (
   input  logic        clk,
   input  logic        rst,
+  input  logic        scan_en,
   input  logic        advance,
   output logic [15:0] noise_i,
   output logic [15:0] noise_q
@@ -59,10 +60,19 @@ module chsim_noise #(
 
   assign new_bits = sequence_bits[112:1] ^ sequence_bits[111:0];
 
-  always_ff @(posedge clk) begin
+  logic advance_clk;
+
+  chsim_clock_gate u_advance_gate (
+    .clk         (clk),
+    .enable      (rst | advance),
+    .test_enable (scan_en),
+    .gated_clk   (advance_clk)
+  );
+
+  always_ff @(posedge advance_clk) begin
     if (rst) begin
       sequence_bits <= SEED;
-    end else if (advance) begin
+    end else begin
       sequence_bits <= {new_bits, sequence_bits[126:112]};
     end
   end

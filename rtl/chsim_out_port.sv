@@ -8,6 +8,7 @@ module chsim_out_port #(
   input  logic                   clk_core,
   input  logic                   core_rst,
   input  logic                   core_hold,
+  input  logic                   scan_en,
   input  logic                   clk_stream,
   input  logic                   stream_rst,
   input  logic [LANES-1:0]       result_valid,
@@ -110,10 +111,27 @@ module chsim_out_port #(
     end
   end
 
-  always_ff @(posedge clk_core) begin
-    if (write_enable) begin
-      storage[write_bin[2:0]] <= {grant_id, grant_data};
+  // One gated clock per slot. The blocks keep the name storage, which the
+  // crossing constraints match.
+  logic [DEPTH-1:0] slot_clk;
+
+  for (genvar slot = 0; slot < DEPTH; slot++) begin : g_slot_gate
+    chsim_clock_gate u_gate (
+      .clk         (clk_core),
+      .enable      (core_rst | (write_enable & (write_bin[2:0] == 3'(slot)))),
+      .test_enable (scan_en),
+      .gated_clk   (slot_clk[slot])
+    );
+  end
+
+  for (genvar slot = 0; slot < DEPTH; slot++) begin : storage_slot
+    logic [33:0] word;
+
+    always_ff @(posedge slot_clk[slot]) begin
+      word <= {grant_id, grant_data};
     end
+
+    assign storage[slot] = word;
   end
 
   // Stream side: output register
@@ -145,10 +163,17 @@ module chsim_out_port #(
 
   // The ID is cleared by reset so that it is never unknown while the output
   // is idle. The data needs no reset.
-  always_ff @(posedge clk_stream) begin
-    if (load) begin
-      word_q <= storage[read_bin[2:0]];
-    end
+  logic word_clk;
+
+  chsim_clock_gate u_word_gate (
+    .clk         (clk_stream),
+    .enable      (stream_rst | load),
+    .test_enable (scan_en),
+    .gated_clk   (word_clk)
+  );
+
+  always_ff @(posedge word_clk) begin
+    word_q <= storage[read_bin[2:0]];
     if (stream_rst) begin
       word_q[33:32] <= 2'd0;
     end
