@@ -10,6 +10,7 @@ set rules_dir $::env(PDK_ROOT)/sky130A/libs.tech/openlane
 load_stage_corners 8_detail_route
 set ::clock_tree_built 1
 read_constraints
+set_wire_estimates
 set block [ord::get_db_block]
 set_placement_padding -masters $tie_master -left 1 -right 1
 
@@ -48,10 +49,20 @@ proc net_pins {} {
 extract_corners before
 tee -file $build/8_1_eco_before.rpt -quiet eco_summary
 
+# The ECO serves the last few misses. With more than this the timing has
+# to be closed in the stages before routing, so the database is kept.
+set eco_max_endpoints 300
+set eco_min_slack -0.5
 set slow [sta::find_scene slow]
 set fast [sta::find_scene fast]
-set violations [expr {[sta::worst_slack_scene $slow max] < 0 || [sta::worst_slack_scene $slow min] < 0 || \
-  [sta::worst_slack_scene $fast min] < 0 || [sta::max_slew_violation_count] > 0 || [sta::max_capacitance_violation_count] > 0}]
+set worst [expr {min([sta::worst_slack_scene $slow max], [sta::worst_slack_scene $slow min], [sta::worst_slack_scene $fast min]) * 1e9}]
+set endpoints [expr {[sta::endpoint_violation_count max] + [sta::endpoint_violation_count min]}]
+set violations [expr {$worst < 0 || [sta::max_slew_violation_count] > 0 || [sta::max_capacitance_violation_count] > 0}]
+puts [format "eco: worst slack %.3f ns, %d failing endpoints" $worst $endpoints]
+if {$violations && ($endpoints > $eco_max_endpoints || $worst < $eco_min_slack)} {
+  puts "eco: more misses than an ECO serves ($eco_max_endpoints endpoints, $eco_min_slack ns)"
+  set violations 0
+}
 
 if {$violations} {
   set before [net_pins]
@@ -101,7 +112,7 @@ if {$violations} {
 
   extract_corners after
 } else {
-  puts "eco: no violations, the routed database is kept as it is"
+  puts "eco: no repair, the routed database is kept as it is"
 }
 
 tee -file $build/8_1_eco.rpt -quiet eco_summary
