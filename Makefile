@@ -27,7 +27,7 @@ COMMON   := flow/config.tcl flow/stamp.sh
 
 .PHONY: all grade synth scan floorplan pdn global place ci-flow early check-floorplan image lanes clean-flow FORCE
 .PHONY: model-check xprop-check scan-check signoff-sources ci cts global_route route finish gds
-.PHONY: signoff size-check eco
+.PHONY: signoff size-check eco routed-image
 .DELETE_ON_ERROR:
 
 all: place
@@ -194,6 +194,11 @@ image: $(BUILD)/5_2_placed.odb
 	$(OPENROAD) flow/image.tcl > $(BUILD)/image.log 2>&1 || (tail -5 $(BUILD)/image.log; false)
 	python3 flow/image.py $(BUILD)/5_2_placed.boxes runs/placed.png
 	@ls -l runs/placed.png
+
+# Picture of the routed layout
+PYTHON_EXE ?= python3
+routed-image: $(BUILD)/9_final.gds
+	$(PYTHON_EXE) flow/layout_image.py $< runs/routed.png
 
 # Cell counts for the choice of LANES
 lanes: | $(GRADE)/grade.json

@@ -8,9 +8,10 @@ fill the southern band and the pockets beside the memories, and all 93 pins
 are on the south edge, centred, so that the input port, the configuration
 decoder and the output combiner are placed at the south centre under them.
 
-The figures below come from run R2 (``runs/placement-1.rst``), the first pass
-of the complete RTL through placement, and are written by the flow into
-``build/chsim/3_floorplan.rpt``.
+The figures below come from run R8 (``runs/route-2.rst``), the first run
+from a clean checkout on the frozen RTL, and are written by the flow into
+``build/chsim/3_floorplan.rpt``. The outline of R8 is the RTL-freeze outline,
+which later runs must keep.
 
 Outline
 -------
@@ -30,16 +31,23 @@ below the width that the macro rows need (below), so a small netlist would get
 that width and a lower utilization.
 
 =================================  ==================
-quantity                           R2
+quantity                           R8 (freeze)
 =================================  ==================
-cell area after scan replacement   754,628 um2
-tap cells                          27,415 (34,302 um2)
-core                               2363.48 x 1479.68 um
-die                                2383.72 x 1501.44 um
-placeable area                     1,717,711 um2
-utilization                        45.93%
+cell area after scan replacement   738,266 um2
+tap cells                          26,884 (33,637 um2)
+core                               2351.06 x 1471.52 um
+die                                2371.30 x 1493.28 um
+placeable area                     1,680,149 um2
+utilization                        45.94%
 width the macro rows need          2181.12 um
 =================================  ==================
+
+For R8, the search gives a core of 2351.06 um (5,111 sites of 0.46 um) by
+1471.52 um (541 rows of 2.72 um), a ratio of 1.598. The core less the six
+memories with their 40 um channels leaves 1,680,149 um2, and the 738,266 um2
+of cells and 33,637 um2 of taps fill 45.94% of it. Repair, the clock tree and
+hold buffers add to the cell area after this point, so the utilization at the
+end of the flow is higher (see the run records).
 
 The core sits 10.12 um (22 sites) inside the die on the west and east and
 10.88 um (four rows) on the south and north.
@@ -64,19 +72,19 @@ centred under the pair. Every pin side keeps a channel of at least 40 um to
 the core edge, and macros stand 60 um apart, which is more than the 50 um
 minimum. The pair fits side by side when the core is at least
 2 x (41 + 2 x 479.78 + 60) + 60 = 2181.12 um wide (the edge channel has
-one micron to spare for the snap to the track grid). At R2 the core is
-2363.48 um wide, so the pair fits and the remaining 182 um widen the central
+one micron to spare for the snap to the track grid). At R8 the core is
+2351.06 um wide, so the pair fits and the remaining 170 um widen the central
 column between the lanes.
 
 =========================================  ===========  =====================
-instance                                   orientation  lower left (um, R2)
+instance                                   orientation  lower left (um, R8)
 =========================================  ===========  =====================
-``g_lane[0].u_lane.u_state_a.u_macro``     FS           (51.55, 1052.79)
-``g_lane[0].u_lane.u_state_b.u_macro``     FS           (591.59, 1052.79)
-``g_lane[0].u_lane.u_history.u_macro``     FS           (219.95, 576.79)
-``g_lane[1].u_lane.u_state_b.u_macro``     S            (1313.59, 1052.79)
-``g_lane[1].u_lane.u_state_a.u_macro``     S            (1853.63, 1052.79)
-``g_lane[1].u_lane.u_history.u_macro``     S            (1481.75, 576.79)
+``g_lane[0].u_lane.u_state_a.u_macro``     FS           (51.55, 1044.63)
+``g_lane[0].u_lane.u_state_b.u_macro``     FS           (591.59, 1044.63)
+``g_lane[0].u_lane.u_history.u_macro``     FS           (219.95, 568.63)
+``g_lane[1].u_lane.u_state_b.u_macro``     S            (1300.71, 1044.63)
+``g_lane[1].u_lane.u_state_a.u_macro``     S            (1840.75, 1044.63)
+``g_lane[1].u_lane.u_history.u_macro``     S            (1468.87, 568.63)
 =========================================  ===========  =====================
 
 Halos and channels

@@ -77,6 +77,14 @@ set dbu [$block getDbUnitsPerMicron]
 set die [$block getDieArea]
 set core [$block getCoreArea]
 
+# The die stays within the RTL-freeze outline (run R8, floorplan document)
+set freeze_width  2371.30
+set freeze_height 1493.28
+set die_width  [microns [expr {[$die xMax] - [$die xMin]}]]
+set die_height [microns [expr {[$die yMax] - [$die yMin]}]]
+check [expr {$die_width <= $freeze_width + 0.005 && $die_height <= $freeze_height + 0.005}] \
+  [format "die %.2f x %.2f um within the freeze outline %.2f x %.2f um" $die_width $die_height $freeze_width $freeze_height]
+
 # Pins: all on the south edge, in the listed order
 set listed {}
 set handle [open $pin_order]

@@ -94,8 +94,15 @@ reason = "the stream-domain reset returns to the core through the two-flop chsim
 [[crossing]]
 scheme = "reset"
 from = ["rst_n"]
+to = ["u_stream_reset.*"]
 modes = ["func"]
 reason = "rst_n enters the stream domain only through the two-flop chsim_reset_sync u_stream_reset"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+modes = ["func"]
+reason = "rst_n is synchronous to clk_core, with an input delay of half the core period, and core_hold and core_rst sample it once on the core clock"
 
 [[crossing]]
 scheme = "other"
