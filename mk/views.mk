@@ -1,0 +1,51 @@
+# Hand-off views of the final block, and the grade check of sign-off's constraints
+
+VIEWS        ?= $(BUILD)/views
+VIEW_CORNERS := slow typical fast
+VIEW_MODES   := func shift
+VIEW_SPEF_DIR ?= $(BUILD)/spef
+SIGNOFF_OUT  ?= build/signoff/chsim
+GRADE_CHECK_SCRATCH ?= $(BUILD)/grade_check_selftest
+
+VIEW_LIBS    := $(VIEW_CORNERS:%=$(VIEWS)/chsim_%.lib)
+VIEW_DERATES := $(VIEW_CORNERS:%=$(VIEWS)/chsim_%_derate.sdc)
+VIEW_SPEFS   := $(VIEW_CORNERS:%=$(VIEWS)/chsim_%.spef)
+VIEW_SDCS    := $(VIEW_MODES:%=$(VIEWS)/chsim_%.sdc)
+VIEW_FILES   := $(VIEWS)/chsim.lef $(VIEWS)/chsim.v $(VIEW_LIBS) $(VIEW_DERATES) $(VIEW_SPEFS) $(VIEW_SDCS)
+VIEW_SCRIPTS := scripts/views.tcl flow/config.tcl
+VIEW_RUN      = VIEWS=$(VIEWS) FINAL=$(BUILD)/9_final.odb SPEF_DIR=$(VIEW_SPEF_DIR) $(OPENROAD) scripts/views.tcl
+
+.PHONY: views grade-check grade-check-selftest
+
+# The check compares the pins of LEF, netlist and every Liberty view
+views: $(VIEW_FILES)
+	STEP=check $(VIEW_RUN) 2>&1 | tee $(VIEWS)/check.log | grep -E "^(views_check|Error)"
+	@grep -q "^views_check: PASS" $(VIEWS)/check.log
+
+$(VIEWS)/chsim.lef: $(BUILD)/9_final.odb $(VIEW_SCRIPTS)
+	@mkdir -p $(VIEWS)
+	STEP=lef $(VIEW_RUN) > $(VIEWS)/lef.log 2>&1 || (tail -20 $(VIEWS)/lef.log; false)
+
+# The finish stage writes the netlist with the database
+$(VIEWS)/chsim.v: $(BUILD)/9_final.odb
+	@mkdir -p $(VIEWS)
+	cp $(BUILD)/9_final.v $@
+
+$(VIEWS)/chsim_%.lib $(VIEWS)/chsim_%_derate.sdc: $(BUILD)/9_final.odb $(VIEW_SPEF_DIR)/chsim_%.spef $(VIEW_SCRIPTS) sdc/chsim_func.sdc $(GRADE_TIMING)
+	@mkdir -p $(VIEWS)
+	STEP=liberty CORNER=$* $(VIEW_RUN) > $(VIEWS)/liberty_$*.log 2>&1 || (tail -20 $(VIEWS)/liberty_$*.log; false)
+
+$(VIEW_SPEFS): $(VIEWS)/chsim_%.spef: $(VIEW_SPEF_DIR)/chsim_%.spef
+	@mkdir -p $(VIEWS)
+	cp $< $@
+
+$(VIEW_SDCS): $(VIEWS)/chsim_%.sdc: $(BUILD)/9_final.odb $(VIEW_SPEF_DIR)/chsim_typical.spef sdc/chsim_%.sdc $(VIEW_SCRIPTS) $(GRADE_TIMING)
+	@mkdir -p $(VIEWS)
+	STEP=sdc MODE=$* $(VIEW_RUN) > $(VIEWS)/sdc_$*.log 2>&1 || (tail -20 $(VIEWS)/sdc_$*.log; false)
+
+# Derates and transition limits as sign-off read them, against the grade
+grade-check: | $(GRADE)/grade.json
+	python3 scripts/grade_check.py $(SIGNOFF_OUT) --grade $(GRADE)/grade.json
+
+grade-check-selftest: | $(GRADE)/grade.json
+	python3 scripts/grade_check.py --selftest $(GRADE_CHECK_SCRATCH) --grade $(GRADE)/grade.json --openroad "$(OPENROAD)"
