@@ -212,3 +212,7 @@ clean-flow:
 	rm -rf $(BUILD)
 
 FORCE:
+
+# Clock checks, hand-off views and the grade check
+include mk/clockchecks.mk
+include mk/views.mk
