@@ -1,10 +1,9 @@
 # chsim constraints, functional mode
 
-# Grade derates and transition limits for the corner in use
+# Grade derates for the corner in use
 set grade_dir [expr {[info exists ::env(GRADE)] ? $::env(GRADE) : "build/chsim/grade"}]
 set grade_role [expr {[info exists ::env(SIGNOFF_ROLE)] ? $::env(SIGNOFF_ROLE) : "slow"}]
 source $grade_dir/derate_$grade_role.tcl
-source $grade_dir/limits.tcl
 
 # Clocks
 create_clock -name clk_core -period 12.195 [get_ports clk_core]
@@ -14,6 +13,9 @@ set_clock_uncertainty -hold 0.05 [get_clocks clk_core]
 create_clock -name clk_stream -period 31.25 [get_ports clk_stream]
 set_clock_uncertainty -setup 0.938 [get_clocks clk_stream]
 set_clock_uncertainty -hold 0.05 [get_clocks clk_stream]
+
+# Grade transition limits. They name the clocks, so they follow them.
+source $grade_dir/limits.tcl
 
 # Scan shift is off in this mode. The enable opens the clock gates and selects
 # the scan input of every flop, so holding it low times the functional paths.

@@ -1,10 +1,9 @@
 # chsim constraints, scan shift
 
-# Grade derates and transition limits for the corner in use
+# Grade derates for the corner in use
 set grade_dir [expr {[info exists ::env(GRADE)] ? $::env(GRADE) : "build/chsim/grade"}]
 set grade_role [expr {[info exists ::env(SIGNOFF_ROLE)] ? $::env(SIGNOFF_ROLE) : "slow"}]
 source $grade_dir/derate_$grade_role.tcl
-source $grade_dir/limits.tcl
 
 # Clocks
 create_clock -name clk_core -period 50.0 [get_ports clk_core]
@@ -14,6 +13,9 @@ set_clock_uncertainty -hold 0.05 [get_clocks clk_core]
 create_clock -name clk_stream -period 50.0 [get_ports clk_stream]
 set_clock_uncertainty -setup 1.5 [get_clocks clk_stream]
 set_clock_uncertainty -hold 0.05 [get_clocks clk_stream]
+
+# Grade transition limits. They name the clocks, so they follow them.
+source $grade_dir/limits.tcl
 
 # Board drivers and loads
 set_driving_cell -lib_cell sky130_fd_sc_hd__buf_2 -pin X [all_inputs]
