@@ -36,6 +36,21 @@ proc tree_cells {} {
   return $cells
 }
 
+# Clock inputs of the tree's cells: every input of a buffer or inverter, and
+# the clock pin of a gate. The timer's is_clock marks only register and gate
+# clock pins, so it cannot find buffer inputs.
+proc tree_clock_inputs {} {
+  set pins {}
+  foreach cell [tree_cells] {
+    if {[string match *sdlclkp* [get_property $cell ref_name]]} {
+      lappend pins {*}[get_pins -of_objects $cell -filter "lib_pin_name == CLK"]
+    } else {
+      lappend pins {*}[get_pins -of_objects $cell -filter "direction == input"]
+    }
+  }
+  return $pins
+}
+
 proc worst_slew {pins} {
   set worst 0.0
   foreach pin $pins { set worst [expr {max($worst, [get_property $pin slew_max])}] }
@@ -84,7 +99,7 @@ proc tree_summary {} {
 
   # Slews
   puts [format "worst slew at register and memory clock pins %.3f ns" [worst_slew [clock_sinks]]]
-  puts [format "worst slew at tree cell inputs %.3f ns" [worst_slew [get_pins -of_objects [tree_cells] -filter "direction == input && is_clock"]]]
+  puts [format "worst slew at tree cell inputs %.3f ns" [worst_slew [tree_clock_inputs]]]
 
   corner_slacks
   report_check_types -max_slew -max_capacitance -max_fanout -violators
