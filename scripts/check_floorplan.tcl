@@ -190,7 +190,7 @@ proc next_in_chain {net end_net} {
       set inst [$iterm getInst]
       set master [[$inst getMaster] getName]
       if {[string match sky130_fd_sc_hd__sdfx* $master] && [[$iterm getMTerm] getName] eq "SCD"} { return $inst }
-      if {[regexp {__(buf|clkbuf|dlygate|dlymetal|probe_p|probec_p)_} $master]} {
+      if {[regexp {__(buf|clkbuf|clkdlybuf4s[0-9]+|dlygate4sd[0-9]+|dlymetal6s[0-9]+s|probe_p|probec_p)_[0-9]+$} $master]} {
         foreach out [$inst getITerms] {
           if {[$out isOutputSignal] && [$out getNet] ne "NULL"} { lappend queue [$out getNet] }
         }
