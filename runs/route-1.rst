@@ -114,10 +114,11 @@ corner, minimum for the fast one), as sign-off does:
 The global-route estimate of the same design was -0.38 ns with 24 failing
 endpoints. The difference is in the wire model. Before routing, the flow
 takes resistance and capacitance from the technology LEF, whose area and
-edge capacitance give about 0.08 fF/um on met2, while the extraction gives
-about 0.3 fF/um on the same nets (0.185 pF against an estimate of 0.087 pF on
-a 600 um net into a memory address pin). Every stage before routing has
-therefore timed the design with a third to a quarter of the real wire load,
+edge capacitance give about 0.08 fF/um on met2, while a fit to the extraction
+gives 0.18 fF/um on met1 and met2 and 0.21 on met3 (0.185 pF against an
+estimate of 0.087 pF on a 600 um net into a memory address pin). Every stage
+before routing has therefore timed the design with less than half of the real
+wire load (a median ratio of 0.43 per net),
 and the clock tree too: the mean core-clock insertion grows from 4.6 ns
 estimated to about 6.4 ns extracted. The misses after routing lie everywhere
 (1,848 setup endpoints at the slow corner: configuration words, MAC, phase,

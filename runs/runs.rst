@@ -5,7 +5,7 @@ Runs of the physical flow that decided something. Timing is at the slow
 corner (ss_100C_1v60) with the grade's derates, estimated parasitics and ideal
 clocks, except R5, which has the built tree and gives the worst hold of the
 slow and fast corners. Hold is the worst hold slack, and overflow is the
-global placer's final overflow (for R5 the global router's). DRC is not counted before routing. Area is the
+global placer's final overflow (for R5 to R8 the global router's). DRC is not counted before routing. Area is the
 cell area after scan replacement (memories aside).
 
 =====  =====================  ========  ========  =========  ========  ====  =======  ===========  =================================================
@@ -16,7 +16,15 @@ R2     placement              -1.136    -37.74    +0.45      0.143     --    82,
 R3     global placement       -1.14     -23.91    --         0.138     --    82,632   763,987      commit "Phase step operands registered"
 R4     placement              +0.057    0.00      +0.42      0.139     --    82,632   764,093      commit "Setup repair at placement and a tighter synthesis target"
 R5     clock tree             -0.030    -0.131    +0.030     0         --    --       --           R4 placement, commit "Clock tree, routing, finishing and GDS stages"
+R6     detailed route         -2.283    -982.8    -0.540     0         0     --       --           R4 placement, commit after "Open items follow the flow to the clock tree"
+R7     detailed route         -0.202    -0.212    -0.006     0         --    82,321   762,849      commit "Phase adds split over two cycles; ..."
+R8     sign-off               -1.970    -236.5    -0.097     0         1345  78,583   738,266      commit "Clock gates in place of hold muxes; ..." (frozen RTL)
 =====  =====================  ========  ========  =========  ========  ====  =======  ===========  =================================================
+
+R6's figures are the extracted timing of its routed database (flow/eco.tcl's
+report), and its DRC count is the detailed router's. R7's are those of its
+global routes, since it was stopped in detailed routing. R8's are the
+sign-off run's, with parasitics extracted from the final layout.
 
 R1 gives the cell counts for LANES = 2 (the row) and LANES = 3 (141,822).
 R3's figures are those of the global placement report, before port buffers,
@@ -34,3 +42,8 @@ Records
 - R5: ``cts-1.rst``, the clock tree and global route on R4, which stopped in
   antenna rerouting. ``backend-trial.rst`` records the first trial of these
   stages on R2.
+- R6: ``route-1.rst``, the first detailed route, and the extracted timing that
+  showed the wire model's error.
+- R7 and R8: ``route-2.rst``, the first full runs from clean checkouts; R8 is
+  the first full sign-off run, on the frozen RTL. ``signoff-r8.rst`` lists its
+  checks.

@@ -78,8 +78,8 @@ reason = "scan flops replace the flops after synthesis and the chains are stitch
 # Crossings
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_in_port.write_gray*", "u_in_port.read_gray*", "u_out_port.write_gray*", "u_out_port.read_gray*"]
-reason = "FIFO Gray pointers, each bit through a two-flop chsim_sync into the other clock domain"
+from = ["u_in_port.write_gray*", "u_in_port.read_gray*", "u_out_port.write_gray*", "u_out_port.read_gray*", "u_out_port.write_bin[3]_reg"]
+reason = "FIFO Gray pointers, each bit through a two-flop chsim_sync into the other clock domain. The top bit of a Gray count equals the binary top bit, and synthesis keeps one register for both (write_bin[3] in the output port)"
 
 [[crossing]]
 scheme = "qualified"
