@@ -64,10 +64,13 @@ proc load_stage {name} {
   set_dont_use $dont_use_cells
 }
 
-# Estimated parasitics from the kit's layer values
+# Estimated parasitics from layer values fitted to the kit's extraction of a
+# routed database. The technology LEF's own values gave less than half of the
+# extracted wire load (run R6).
 proc set_wire_estimates {} {
+  source flow/layer_rc.tcl
   set_wire_rc -signal -layers {met2 met3}
-  set_wire_rc -clock -layers {met4 met5}
+  set_wire_rc -clock -layers {met3 met4}
 }
 
 proc read_constraints {} {
