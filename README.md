@@ -46,8 +46,9 @@ checks passed; crossings and antenna failed on configuration entries that
 are mended since (runs/signoff-r8.rst); routing, DRC, slack, clocks and
 electrical limits are open. runs/route-2.rst records R7 and R8, and
 runs/route-1.rst records R6, which found the wire-model error. The layout
-picture is R8's routed GDS. Commits after 8fd84c8 change the constraints
-and the flow's reports for the next run, which has not been made.
+picture is R8's routed GDS. Commits after 8fd84c8 change the constraints,
+the wire estimates and the flow's reports for the next run, which has not
+been made.
 
 What is open, in order of weight:
 
