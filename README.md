@@ -112,8 +112,10 @@ the model's Doppler spectrum check, the flow through global placement with its
 checks for unconstrained endpoints, unmatched constraints, illegal macros and
 unconnected supplies, then legal placement with the early sign-off run, the
 floorplan and scan check and the scan shift simulation on it, and the
-four-state reset simulation on the RTL and the synthesized netlist. It takes about an hour,
-most of it in the timing-driven global placement. `make place` builds the
+four-state reset simulation on the RTL and the synthesized netlist. It takes
+over an hour, most of it in the timing-driven global placement, whose
+electrical repair has much more to do since the wire estimates follow the
+extraction (52 minutes on 4 threads in the placement trial of runs/route-2.rst). `make place` builds the
 flow through legal placement. Outputs go to build/.
 
     make signoff
