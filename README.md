@@ -70,6 +70,13 @@ What is open, in order of weight:
   memories' read-data outputs over their 27.56 fF limit.
 - Detailed routing leaves 1,340 met3 minimum-area violations and five met1
   ones that the router's own check does not report.
+- The grade applies the memories' slow derate (1.99) to their checks too.
+  Their hold times are negative, so at the slow corner that loosens the hold
+  check instead of tightening it (by about 0.05 ns); the early check should
+  take the early derate. The grade reads "+7% on top of OCV" as 1.05 + 0.07
+  = 1.12 (a product would give 1.1235) and gives the typical corner no aging.
+- The ECO stage's repair path has not run on any database, since every
+  routed database so far had far more misses than it serves.
 
 ## RTL freeze
 
