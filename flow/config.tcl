@@ -21,8 +21,8 @@ set port_buffer sky130_fd_sc_hd__buf_2
 
 # Cells kept one site apart from their neighbours at every legalization.
 # The tie cell breaks npc.2 beside some cells, and so did o21ai_0 beside
-# and2_0 at four places in run R8.
-set padded_masters [list $tie_master sky130_fd_sc_hd__o21ai_0]
+# and2_0 at four places in run R8, and and2_0 beside a32oi_1 once in run R10.
+set padded_masters [list $tie_master sky130_fd_sc_hd__o21ai_0 sky130_fd_sc_hd__and2_0]
 
 # Floorplan targets
 set target_utilization 0.46

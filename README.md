@@ -83,8 +83,9 @@ What is open, in order of weight:
   R11). Release 1.0 has it mended in the ECO stage; the later commits also
   mend it in the tree stage, which fails if any clock pin stays unconnected.
 - One DRC error: npc.2 (nitride poly cut spacing) at (462.38, 485.62) um,
-  where an `a32oi_1` abuts an `and2_0`. The placement padding covers only
-  the tie cell and `o21ai_0`.
+  where an `a32oi_1` abuts an `and2_0`. The placement padding covered only
+  the tie cell and `o21ai_0` in R10; later commits pad `and2_0` as well,
+  not yet in a full run.
 - Clock trunk layers (the project's own check): 129 of 132 trunk nets
   carry met1 or met2 wiring beyond pin access (366 pieces from one pin over
   1.6 um, 78 joining pins, 25 away from pins), and 8 use met5. The detailed
