@@ -23,6 +23,7 @@ set trunk_load 0.120
 set routing_margin 0.04
 
 source flow/corners.tcl
+source flow/crossings.tcl
 load_stage_corners 5_2_placed
 read_constraints
 set block [ord::get_db_block]
@@ -696,6 +697,7 @@ unset_dont_use $delay_cells
 # Repair: setup at the slow corner, hold at both with a margin
 repair_timing -setup
 repair_timing -hold -hold_margin $hold_margin
+puts "crossings: [hold_buffers_off_crossing $crossing_endpoints] endpoints taken off hold delay cells"
 
 # Legal placement
 detailed_placement

@@ -1,6 +1,7 @@
 # Global route, then slew, load, setup and hold repair on it
 source flow/config.tcl
 source flow/corners.tcl
+source flow/crossings.tcl
 source flow/detours.tcl
 
 load_stage_corners 6_cts
@@ -28,6 +29,7 @@ repair_design -slew_margin $slew_margin -cap_margin $cap_margin -max_wire_length
 unset_dont_use $delay_cells
 repair_timing -setup -setup_margin $setup_margin -repair_tns $repair_tns_percent -max_utilization $max_repair_utilization
 repair_timing -hold -hold_margin $hold_margin -max_utilization $max_repair_utilization
+puts "crossings: [hold_buffers_off_crossing $crossing_endpoints] endpoints taken off hold delay cells"
 puts "route repair: [lead_signal_nets_around_memories sky130_fd_sc_hd__buf_8 [expr {$macro_channel + 5}]] more after repair"
 detailed_placement
 check_placement -verbose
