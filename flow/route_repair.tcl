@@ -25,12 +25,23 @@ tee -file $build/7_1_routed.rpt -quiet {routed_summary "global routes"}
 estimate_parasitics -placement
 puts "route repair: [lead_signal_nets_around_memories sky130_fd_sc_hd__buf_8 [expr {$macro_channel + 5}]] signal nets led around the memories"
 set_dont_use $delay_cells
-repair_design -slew_margin $slew_margin -cap_margin $cap_margin -max_wire_length $max_wire_length
+# Slew repair here keeps a wider margin than the other stages. In run R10
+# the 89 data pins over the limit after extraction had 0.57 to 0.67 ns on
+# this stage's placement estimate and 0.80 to 0.96 ns extracted: small
+# drivers (a21oi_1, xnor2_1) on nets that the routes lengthened.
+set route_slew_margin 30
+repair_design -slew_margin $route_slew_margin -cap_margin $cap_margin -max_wire_length $max_wire_length
 unset_dont_use $delay_cells
 repair_timing -setup -setup_margin $setup_margin -repair_tns $repair_tns_percent -max_utilization $max_repair_utilization
 repair_timing -hold -hold_margin $hold_margin -max_utilization $max_repair_utilization
 puts "crossings: [hold_buffers_off_crossing $crossing_endpoints] endpoints taken off hold delay cells"
 puts "route repair: [lead_signal_nets_around_memories sky130_fd_sc_hd__buf_8 [expr {$macro_channel + 5}]] more after repair"
+# Setup and hold repair and the detours leave some slews over the limit on
+# the estimate (0.896 ns at one xnor2_1 in run R10), so slew repair runs
+# once more
+set_dont_use $delay_cells
+repair_design -slew_margin $route_slew_margin -cap_margin $cap_margin -max_wire_length $max_wire_length
+unset_dont_use $delay_cells
 detailed_placement
 check_placement -verbose
 
