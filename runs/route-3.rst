@@ -258,3 +258,42 @@ to free the cores before the session ended. The trial stops there, and its
 next step is to read the tree-stage paths and the congestion map: the tree
 has 741 more gate copies than R10's and 23 more trunk nets with the double
 rule.
+
+R11 read after the session: the placement, not the tree
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The tree stage's total negative slack is mostly the flow's own scan-enable
+paths: its repair ended with 1,129 failing endpoints, most on register
+``SCE`` pins (``scan_en`` is left free in the flow's constraints so that
+repair sees shift mode, and sign-off holds it by case analysis). Its worst
+signal path is the lane 1 rotator, ``x[16]``, at -0.983 ns.
+
+The congestion comes from global placement. The placer's log
+(``5_1_global.log``) of each run:
+
+=================================  ===========================  ===========================
+placer                             R10                          R11
+=================================  ===========================  ===========================
+iteration 440: overflow, HPWL      0.1355, 2.663 m              0.1355, 2.663 m (R11 nearly equal)
+end                                divergence at 450, back to   no divergence; iteration 481:
+                                   iteration 437: 0.147,        0.0973, 4.203 m
+                                   2.608 m
+=================================  ===========================  ===========================
+
+In R11 the last 40 iterations spread the cells and took the half-perimeter
+wire length up by 58%. Two trials on R11's placement (4 threads each, tree
+stage and repair stage, uncommitted copies of the tree script) tell the
+tree apart from the placement:
+
+- t1, R10's tree (no split of the last trunk level, R10's limit on moving
+  gate copies up): register latency 1% to 99% of 3.347 to 4.209 ns, setup
+  -1.104 / -645.2 ns after the tree, and the first global route again in
+  overflow iterations. A global route of its tree database with three
+  congestion iterations ended with an overflow of 11,454 (met2 6,638,
+  met4 2,947, met1 1,042, met3 745, met5 82), 8.08 m of routes and 57.9%
+  usage, where R10's repair stage routed 5.24 m at 35.5% with none.
+- t2, the split trunk level with each new branch buffer at the centroid of
+  its loads: stopped in its first global route once t1 had shown the cause.
+
+Global placement now stops at an overflow of 0.15, after both of its
+timing-driven updates (at 0.63 and 0.19), which is where R10's placer ended.
