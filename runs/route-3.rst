@@ -274,14 +274,18 @@ The congestion comes from global placement. The placer's log
 =================================  ===========================  ===========================
 placer                             R10                          R11
 =================================  ===========================  ===========================
-iteration 440: overflow, HPWL      0.1355, 2.663 m              0.1355, 2.663 m (R11 nearly equal)
-end                                divergence at 450, back to   no divergence; iteration 481:
-                                   iteration 437: 0.147,        0.0973, 4.203 m
-                                   2.608 m
+iteration 430: overflow, HPWL      0.1569, 2.673 m              0.1629, 2.604 m
+iteration 440: overflow, HPWL      0.1355, 2.663 m              0.1348, 2.769 m
+iteration 450: overflow, HPWL      0.1429, 4.311 m (+61.9%)     0.1810, 3.655 m (+32.0%)
+end                                divergence found at 450,     no divergence found;
+                                   back to iteration 437:       iteration 481: 0.0973,
+                                   0.147, 2.608 m               4.203 m
 =================================  ===========================  ===========================
 
-In R11 the last 40 iterations spread the cells and took the half-perimeter
-wire length up by 58%. Two trials on R11's placement (4 threads each, tree
+Both placers blew the cells apart after an overflow of about 0.135. R10's
+found the divergence and went back; R11's did not, and its last 40
+iterations took the half-perimeter wire length up by 52% from iteration
+440. Two trials on R11's placement (4 threads each, tree
 stage and repair stage, uncommitted copies of the tree script) tell the
 tree apart from the placement:
 
