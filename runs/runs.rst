@@ -22,13 +22,14 @@ R8     sign-off               -1.970    -236.5    -0.097     0         1345  78,
 R9     global route           -1.031    -7.22     +0.030     0         --    78,583   738,266      calibrated wires, new tree; build lost before detailed routing
 R10    sign-off               -1.130    -8.20     +0.056     0         1     78,583   738,266      commit "Global-route stage without incremental repair"; release 1.0
 R11    clock tree             -1.000    -279.6    +0.029     --        --    78,660   741,066      trial: phase select registered, balanced trunk level
+R12    sign-off               -0.322    -2.79     +0.062     0         0     78,654   741,066      phase select, balanced trunk, placer stopped at 0.15, wider slew repair
 =====  =====================  ========  ========  =========  ========  ====  =======  ===========  =================================================
 
 R6's figures are the extracted timing of its routed database (flow/eco.tcl's
 report), and its DRC count is the detailed router's. R9's are those of its
 repair stage on the calibrated placement estimate, since its build was lost
-before detailed routing. R10's are the sign-off run's, and R11's those of its
-tree stage (R11 was stopped in its first global route). R7's are those of its
+before detailed routing. R10's and R12's are the sign-off run's, and R11's
+those of its tree stage (R11 was stopped in its first global route). R7's are those of its
 global routes, since it was stopped in detailed routing. R8's are the
 sign-off run's, with parasitics extracted from the final layout.
 
@@ -56,4 +57,9 @@ Records
 - R9, R10 and R11: ``route-3.rst``, the calibrated wire model, the new clock
   tree, the split global route and the ECO attempts; R10 is the run of
   release 1.0, and ``signoff-r10.rst`` lists its checks. The memory
-  arrangement trial on R10's netlist is in ``arrangement-trial.rst``.
+  arrangement trial on R10's netlist is in ``arrangement-trial.rst``. The
+  cause of R11's congestion (its global placement) is at the end of
+  ``route-3.rst``.
+- R12: ``route-4.rst``, the first full run with the registered phase select,
+  the balanced trunk and the bounded placer, with the trial of repair on the
+  routed database; ``signoff-r12.rst`` lists its checks.

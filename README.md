@@ -10,104 +10,113 @@ input and the faded samples leave on an AXI4-Stream output. The block is one
 flat level, `chsim`, on sky130hd with six SRAM macros and an 82 MHz core clock,
 built for 15 years of continuous rack operation.
 
-![routed layout of run R10](runs/routed.png)
+![routed layout of run R12](runs/routed.png)
 
 ## Targets and results
 
-The design is not signed off. Release 1.0 comes from run R10, a full
-`make signoff` from an empty build folder, whose verdict was SIGNOFF OPEN:
-25 checks pass, and every check that fails is on the pending list. Only
-SIGNOFF PASS is signed off. The misses that remain are listed below, each
-with its best figure and cause, and in signoff/pending.
+The design is not signed off. The latest full run is R12, a `make signoff`
+from an empty build folder on the commits after release 1.0, whose verdict
+was SIGNOFF OPEN: 25 checks pass, and every check that fails is on the
+pending list. Only SIGNOFF PASS is signed off. Release 1.0 comes from the
+earlier run R10 (also SIGNOFF OPEN). The misses that remain are listed below,
+each with its best figure and cause, and in signoff/pending.
 
 | target | specification | result | run |
 |---|---|---|---|
-| sustained rate, both paths with 256 taps | at least 310 kS/s | 316.6 kS/s | R10 sign-off, bench `workload` |
-| latency, idle lane, 256 taps | at most 3752 ns | 3531 ns | R10 sign-off, bench `latency` |
-| bench runs on the RTL and both netlists | all pass | all pass | R10 sign-off, bench and gatesim |
-| line and branch coverage | 90% | 99.8% and 99.6% | R10 sign-off, coverage |
-| mutants caught | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 | R10 sign-off, mutants |
-| logic cells (synthesized, buffers and ties aside) | at most 148,000 (planned 74,000) | 73,566 | R10 sign-off, size |
-| die area | at most 3,541,100 um2 (freeze outline) | 3,541,015 um2 (2371.30 x 1493.28 um) | R10 sign-off, goals |
-| setup, slow corner, 82 MHz, extracted | met | -1.130 ns, 48 endpoints (func); -0.397 ns, 1 endpoint (shift) | R10 sign-off, slack |
-| hold, slow and fast corners, extracted | met | met in both modes | R10 sign-off, slack |
-| clock slew at register pins, typical corner | at most 150 ps | met | R10 sign-off, clocks |
-| clock slew at every tree pin, every corner and mode | at most 0.40 ns | met, worst 0.384 ns at the slow corner | R10, make clock-slew |
-| clock trunk on met3 and met4 at double width | no exception | 129 of 132 trunk nets with met1/met2 pieces beyond pin access, 8 with met5 | R10, make clock-layers |
-| data slew | at most 0.75 ns | 89 pins over at ss, worst 0.958 ns | R10 sign-off, electrical |
-| DRC, LVS, antennas | clean | one npc.2 DRC error at a cell abutment; LVS and antennas clean | R10 sign-off |
-| static IR drop per rail | at most 3% | 0.060% (VSS), 0.053% (VDD), an estimate | R10 sign-off, ir |
-| power on the workload, typical corner | (recorded) | 149.1 mW, an estimate (the memories count only as their Liberty states) | R10 sign-off, power |
+| sustained rate, both paths with 256 taps | at least 310 kS/s | 316.6 kS/s | R12 sign-off, bench `workload` |
+| latency, idle lane, 256 taps | at most 3752 ns | 3531 ns | R12 sign-off, bench `latency` |
+| bench runs on the RTL and both netlists | all pass | all pass | R12 sign-off, bench and gatesim |
+| line and branch coverage | 90% | 99.8% and 99.6% | R12 sign-off, coverage |
+| mutants caught | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 | R12 sign-off, mutants |
+| logic cells (synthesized, buffers and ties aside) | at most 148,000 (planned 74,000) | 73,597 | R12 sign-off, size |
+| die area | at most 3,541,100 um2 (freeze outline) | 3,541,015 um2 (2371.30 x 1493.28 um) | R12 sign-off, goals |
+| setup, slow corner, 82 MHz, extracted | met | -0.322 ns, 35 endpoints (func); met in shift | R12 sign-off, slack |
+| hold, slow and fast corners, extracted | met | met in both modes, worst +0.062 ns | R12 sign-off, slack |
+| clock slew at register pins, typical corner | at most 150 ps | met, worst 117 ps | R12 sign-off, clocks |
+| clock slew at every tree pin, every corner and mode | at most 0.40 ns | met, worst 0.370 ns at the slow corner | R12, make clock-slew |
+| clock trunk on met3 and met4 at double width | no exception | 168 of 173 trunk nets with wiring outside the rule | R12, make clock-layers |
+| data slew | at most 0.75 ns | 16 pins over at ss, worst 0.888 ns | R12 sign-off, electrical |
+| DRC, LVS, antennas | clean | clean | R12 sign-off |
+| static IR drop per rail | at most 3% | 0.060% (VSS), 0.053% (VDD), an estimate | R12 sign-off, ir |
+| power on the workload, typical corner | (recorded) | 152.7 mW, an estimate (the memories count only as their Liberty states) | R12 sign-off, power |
 
-R10 ran the flow through detailed routing on commit 61bc2b5 and the ECO
-stage, finishing, GDS and the sign-off run on commit 874d28a, whose flow
-inputs before the ECO stage are the same. Every figure in the table comes
-from that one build. Timing figures that pass through a memory rest on the
-memories' typical-only Liberty views, scaled by the grade, and are estimates.
-runs/route-3.rst records R9 and R10 and runs/signoff-r10.rst lists R10's
-sign-off checks.
+R12 ran in one build folder: synthesis, scan and the floorplan on commit
+6a28dde, global placement again from commit 8297da5 (the bounded placer),
+and the stages from the clock tree on, the sign-off run and the project's
+own checks on commit 3441364, whose flow inputs are those of 8297da5 with
+the commits f595224 and 9ca0c4c on the tree and repair stages. The content
+stamps reran nothing that had not changed. The sign-off call that renewed
+runs/signoff.csv (`--record`) ran on the same build after the pending list
+followed R12. Every figure in the table comes from that one build. Timing
+figures that pass through a memory rest on the memories' typical-only
+Liberty views, scaled by the grade, and are estimates. runs/route-4.rst
+records R12 and runs/signoff-r12.rst lists its sign-off checks; R10 is in
+runs/route-3.rst and runs/signoff-r10.rst.
 
 What is open, in order of weight:
 
-- Setup at the slow corner: -1.130 ns on 48 endpoints in the functional
-  mode (R10). The worst path runs from `tap_mode[0]` through the 4:1 select
-  of the slope phase and the 32-bit phase add to `phase_acc[30]`, 12.7 ns of
-  logic; the lane rotator's CORDIC stages, the filter state rows and the
-  multiply-accumulate follow within 0.5 ns. Register skew inside one unit
-  costs the worst paths about 0.25 ns more (latency spread 0.63 ns between
-  the 1st and 99th percentile). Three attempts did not close it: the
-  calibrated wire model at every stage before routing (R9, R10), which brought
-  the tree-stage estimate within 0.12 ns of extraction at the median; setup
-  repair at each stage, which could not shorten these paths, and on the
-  routed database, which made timing worse and broke the clock trunk's
-  routing (R10, ECO attempt 2); and the memory tiers swapped, which placed
-  1.0 ns worse (runs/arrangement-trial.rst). Later commits, which are not in
-  release 1.0, take the select out of the phase add (+0.89 ns on that path
-  after synthesis) and balance the tree's last trunk level (spread 0.63 to
-  0.42 ns on R10's placement); run R11 has them through the tree stage.
-- In the shift mode the reset crossing `rst_n` to `u_stream_reset.stage1`
-  misses its 12.195 ns bound by 0.397 ns under the shift clocks' 1.5 ns
-  setup uncertainty. Its input delay counts from the core clock's mean
-  arrival, and hold repair for the core-domain loads of `rst_n` put a
-  1.46 ns delay cell on the stretch that the synchronizer shares.
-- Data slew: 89 pins over 0.75 ns at the slow corner (worst 0.958 ns) on
-  nets that the global route's antenna diodes load. Slew repair behind the
-  diodes moved to the ECO stage, where repair is now off.
-- Repair on the routed database is off. In R10 the detailed router, asked to
-  route one net, rerouted clock trunk nets across the die and left 64 of
-  them open without reporting a violation; the ECO stage now puts every
-  other net's routed wire back afterwards, which passes routing, LVS and
-  parasitics, but setup, hold and slew repairs there would need the same
-  care for many nets.
-- The clock tree builder drops one sink's clock pin in each run (R10 and
-  R11). Release 1.0 has it mended in the ECO stage; the later commits also
-  mend it in the tree stage, which fails if any clock pin stays unconnected.
-- One DRC error: npc.2 (nitride poly cut spacing) at (462.38, 485.62) um,
-  where an `a32oi_1` abuts an `and2_0`. The placement padding covered only
-  the tie cell and `o21ai_0` in R10; later commits pad `and2_0` as well,
-  not yet in a full run.
-- Clock trunk layers (the project's own check): 129 of 132 trunk nets
-  carry met1 or met2 wiring beyond pin access (366 pieces from one pin over
-  1.6 um, 78 joining pins, 25 away from pins), and 8 use met5. The detailed
+- Setup at the slow corner: -0.322 ns on 35 of 27,886 endpoints in the
+  functional mode (R12; R10 -1.130 ns on 48). Most of the misses are in the
+  Doppler filter, from the state rows into the gain interpolation and the
+  state sums (worst lane 1 `state_rows[3]` to `gain_7[15]`, 11.35 ns of
+  logic); then the phase accumulator from the registered slope
+  (-0.221 ns), the tap sequencer, the rotator and the multiply-accumulate.
+  On the worst path the launch and capture registers hang on different
+  second-level branches of the clock tree, so with the grade's derates the
+  capture clock arrives 0.60 ns before the launch clock, 0.23 ns of which
+  comes back as reconvergence credit. Attempts that did not close it: the
+  calibrated wire model at every stage before routing (R9, R10); setup
+  repair at each stage, and repair on the routed database (R10 attempt 2,
+  and an R12 trial with every other net's wire restored, which gave
+  -0.462 ns, 87 routing shorts and 73 slew misses); the memory tiers
+  swapped, which placed 1.0 ns worse (runs/arrangement-trial.rst); and the
+  registered phase select with the balanced last trunk level, which took
+  the miss from -1.130 to -0.322 ns (R12).
+- Data slew: 16 pins over 0.75 ns at the slow corner (worst 0.888 ns), 11
+  of them on one configuration net (`u_cfg_decoder.wdata_q[10]`) that
+  carries nine antenna diodes from the global-route stage. Slew repair at a
+  30% margin in the repair stage took R10's 89 pins to 16; the diodes come
+  after it, and repair on the routed database stays off (above).
+- Repair on the routed database is off. The detailed router, asked to
+  route the repaired nets, moves other nets out of their way; putting their
+  wires back afterwards shorts the new routes (R12 trial), and leaving them
+  left clock trunk nets open (R10).
+- Clock trunk layers (the project's own check): 168 of 173 trunk nets carry
+  wiring outside the rule: low-layer pieces beyond pin access (332 from one
+  pin over 1.6 um, 120 joining pins, 27 away from pins), 14 nets with met5,
+  2 narrow on met3/met4, and one net without the double rule. The detailed
   router lays them off their met3 and met4 guides, and no per-net layer
   control in it was found.
 - The sign-off command reads the memories' early check derate at the slow
   corner (0.4993) as helping. The memories' hold times are negative, so the
   factor tightens their hold checks, as the grade requires. This is listed
-  as a fault of the command (a "tool:" row), and the grade check stands in.
+  as a fault of the command (a "tool:" row), seen again in R12 under
+  signoff 1.6d, and the grade check stands in.
 
-## Release 1.0
+Closed in R12 against R10: the shift mode's reset crossing (now +1.128 ns;
+hold delay cells are kept off it), the npc.2 DRC error (`and2_0` padded),
+and the clock pins that the tree builder leaves without a net (three in
+R12, joined in the tree stage).
 
-Release 1.0 is the commit that adds this entry, with the layout, netlist
-and views of run R10. Its build inputs are those of commit 874d28a, on which
-R10's sign-off call ran. The commits between them carry R10's records,
-this README and the wording of the pending list, and change no input of the
-build. It is not signed off: R10's sign-off verdict was SIGNOFF OPEN, with
-the misses above. It contains the RTL frozen at f1a0a6f, the flow and
-constraints of commit 874d28a, and the hand-off set below, which `make handoff`
-collects from R10's build with a manifest of checksums. The sign-off
-command's release run (`--release`) was not made, since it needs SIGNOFF
-PASS.
+## Releases
+
+Release 1.1 is the commit that adds this entry, with the layout, netlist and
+views of run R12. Each of R12's stages ran on a commit whose inputs for that
+stage are those of commit 3441364, on which its tree, routing, ECO and
+finishing stages and the first sign-off call ran. The commits between 3441364
+and release 1.1 carry R12's records, this README, the hand-off notes and the
+pending list, and change no input of the build. It is not signed off: R12's
+sign-off verdict was SIGNOFF OPEN, with the misses above. It contains the RTL
+frozen at f1a0a6f with the registered phase select of commit 7391be1, and the
+hand-off set below, which `make handoff RUN=R12` collects from R12's build
+with a manifest of checksums.
+
+Release 1.0 is commit f858fcb, with the layout, netlist and views of run R10
+(SIGNOFF OPEN; runs/signoff-r10.rst lists its misses). Its build inputs are
+those of commit 874d28a.
+
+The sign-off command's release run (`--release`) was made for neither, since
+it needs SIGNOFF PASS.
 
 ## Hand-off
 
@@ -120,7 +129,7 @@ installed kit, the pin order, the clock-layer report, the run table, this
 README and the hand-off notes (doc/handoff.rst). To rebuild it:
 
     make signoff
-    make handoff RUN=R10
+    make handoff RUN=R12
 
 `make handoff` rebuilds nothing. It checks that every item is present and
 comes from the same build as the sign-off report, and writes
@@ -142,9 +151,10 @@ since commit 87bfeff, so that a later netlist change leaves the die as it is.
 One RTL change follows the freeze, after release 1.0: the tap sequencer holds
 the selected mode's slope phase in a register (commit 7391be1), because
 R10's worst path ran through that select into the phase add. The bench,
-coverage and mutant checks and the model and four-state checks pass on it.
-The equivalence check needs a final layout, so it runs with the next full
-run, which has not been made.
+coverage and mutant checks and the model and four-state checks pass on it,
+and in R12 the sign-off command's equivalence check passed on it as well
+(22 of 37,549 compare points rest on 20,000 random cycles, the rest are
+proved).
 
 ## Layout of the repository
 
@@ -188,16 +198,16 @@ floorplan and scan check and the scan shift simulation on it, and the
 four-state reset simulation on the RTL and the synthesized netlist. CI
 places lightly, in build/ci, with global placement that has no timing weights
 and legal placement without electrical or setup repair, because none of its
-checks judges slew or slack. A clean run of .ci/run took 11 minutes on 3
-threads beside two flow runs (commit 109de03). `make place` builds the
+checks judges slew or slack. A clean run of .ci/run took 10 minutes on 6
+threads beside a flow run (commit 8297da5). `make place` builds the
 full flow through legal placement in build/chsim.
 
     make signoff
 
-builds the flow to GDS from whatever is missing (about three hours on 8
-threads from an empty build folder in R10: global placement 25 minutes,
-detailed routing 60, the sign-off command 29 and the project's own checks
-about 20), then runs the full sign-off command and
+builds the flow to GDS from whatever is missing (about three and a half
+hours on 8 threads from an empty build folder in R12: global placement 52
+minutes beside a CI run, detailed routing with its antenna rounds 78, the
+sign-off command 32 and the project's own checks about 20), then runs the full sign-off command and
 the project's own checks on the final layout: the grade check of the derates
 and limits that the sign-off run read, the clock slew at every pin of the
 clock tree in both modes at the slow, typical and fast corners (fails over
