@@ -167,3 +167,27 @@ the median endpoint loses 0.618 ns from the tree stage to global route and
 gets 0.614 ns back from global route to extraction. The placement-to-tree
 step's largest losses are the flow's own scan-enable paths into clock-gate
 ``SCE`` pins, which sign-off holds by case analysis.
+
+Slew repair behind the diodes, two trials on R12's databases
+------------------------------------------------------------
+
+Both were run after the sign-off run, on 4 threads, with uncommitted copies
+of the stage scripts, to find where the diodes' load can be repaired before
+detailed routing:
+
+- t3, antenna repair in the repair stage right after its first global route
+  and ahead of the slew repair (on R12's tree database): it put 1,482 diodes
+  on the unrepaired nets in its first pass, about as many as R12's own
+  global-route stage put on the repaired ones, so the repair stage would
+  carry the diodes of nets that its buffers then split. Stopped before its
+  global-route stage.
+- t4, slew repair at a 30% margin after the global-route stage's antenna
+  repair, with the router following incrementally (on R12's repair-stage
+  database): on the global routes' estimate it found 3,209 slew misses,
+  resized 3,083 cells and added 99 buffers, and the incremental route then
+  stopped with GRT-0116 (congestion), though the full route before it had
+  none. R9's incremental repair had stopped on GRT-0228.
+
+Neither is in the flow. The remaining slew misses are few enough (16 pins
+on three nets) that a driver resize on the routed database without new
+nets is the next thing to try.
