@@ -14,10 +14,10 @@ built for 15 years of continuous rack operation.
 
 ## Targets and results
 
-The design is not signed off. The latest full run is R12, a `make signoff`
-from an empty build folder on the commits after release 1.0, whose verdict
-was SIGNOFF OPEN: 25 checks pass, and every check that fails is on the
-pending list. Only SIGNOFF PASS is signed off. Release 1.0 comes from the
+The design is not signed off. The latest full run is R12, built from an
+empty build folder by `make place` and then `make signoff` on the commits
+after release 1.0, whose verdict was SIGNOFF OPEN: 26 checks pass, and every
+check that fails is on the pending list. Only SIGNOFF PASS is signed off. Release 1.0 comes from the
 earlier run R10 (also SIGNOFF OPEN). The misses that remain are listed below,
 each with its best figure and cause, and in signoff/pending.
 
