@@ -100,12 +100,12 @@ R12, joined in the tree stage).
 
 ## Releases
 
-Release 1.1 is the commit that adds this entry, with the layout, netlist and
-views of run R12. Each of R12's stages ran on a commit whose inputs for that
-stage are those of commit 3441364, on which its tree, routing, ECO and
-finishing stages and the first sign-off call ran. The commits between 3441364
-and release 1.1 carry R12's records, this README, the hand-off notes and the
-pending list, and change no input of the build. It is not signed off: R12's
+Release 1.1 is the commit whose message begins "Release 1.1 hand-off", with
+the layout, netlist and views of run R12. Each of R12's stages ran on a
+commit whose inputs for that stage are those of commit 3441364, on which its
+tree, routing, ECO and finishing stages and the first sign-off call ran. The
+commits between 3441364 and release 1.1 carry R12's records, this README,
+the hand-off notes and the pending list, and change no input of the build. It is not signed off: R12's
 sign-off verdict was SIGNOFF OPEN, with the misses above. It contains the RTL
 frozen at f1a0a6f with the registered phase select of commit 7391be1, and the
 hand-off set below, which `make handoff RUN=R12` collects from R12's build
