@@ -105,7 +105,7 @@ $(BUILD)/.global_route.hash: $(BUILD)/.route_repair.hash FORCE
 $(BUILD)/.detail_route.hash: $(BUILD)/.global_route.hash FORCE
 	@$(STAMP) $@ $< flow/route_detail.tcl $(COMMON)
 $(BUILD)/.eco.hash: $(BUILD)/.detail_route.hash FORCE
-	@$(STAMP) $@ $< flow/eco.tcl flow/corners.tcl sdc/chsim_flow.sdc sdc/chsim_func.sdc $(GRADE_TIMING) PDK_ROOT=$(PDK_ROOT) $(COMMON)
+	@$(STAMP) $@ $< flow/eco.tcl flow/hold.tcl flow/corners.tcl sdc/chsim_flow.sdc sdc/chsim_func.sdc $(GRADE_TIMING) PDK_ROOT=$(PDK_ROOT) $(COMMON)
 $(BUILD)/.final.hash: $(BUILD)/.eco.hash FORCE
 	@$(STAMP) $@ $< flow/finish.tcl $(COMMON)
 $(BUILD)/.gds.hash: $(BUILD)/.final.hash FORCE

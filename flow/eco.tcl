@@ -1,10 +1,16 @@
 # Timing and slew repair on the routed database, with extracted parasitics
 source flow/config.tcl
 source flow/corners.tcl
+source flow/hold.tcl
 
 set diode_master sky130_fd_sc_hd__diode_2
 set eco_setup_margin 0.02
 set eco_hold_margin  0.02
+set antenna_rounds   3
+# Rounds of detailed routing with the untouched nets held, and the router's
+# iterations in each
+set eco_route_rounds 3
+set eco_route_iterations 10
 set rules_dir $::env(PDK_ROOT)/sky130A/libs.tech/openlane
 
 load_stage_corners 8_detail_route
@@ -63,20 +69,6 @@ proc eco_summary {} {
   report_check_types -max_slew -max_capacitance -max_fanout -violators
 }
 
-# Each net's pins by name, to find the nets that the repair touched
-proc net_pins {} {
-  set pins {}
-  foreach net [$::block getNets] {
-    set names {}
-    foreach iterm [$net getITerms] {
-      lassign [$iterm getAvgXY] found x y
-      lappend names "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]@$x,$y"
-    }
-    dict set pins [$net getName] [lsort $names]
-  }
-  return $pins
-}
-
 extract_corners before
 tee -file $build/8_1_eco_before.rpt -quiet eco_summary
 
@@ -115,13 +107,12 @@ foreach inst [$block getInsts] {
 puts "eco: [llength $unclocked] clock pins without a net"
 
 # Repairs on the routed database rerouted 886 nets in R10, and the detailed
-# router then left 67 clock trunk nets open while it reported no violation.
-# Until that is understood the ECO mends only unconnected clock pins.
-set repair_routed 0
+# router then left 67 clock trunk nets open while it reported no violation;
+# in two trials on R12's routed database it moved 141 clock trunk nets for
+# 10 rerouted nets. The router now works with every untouched net held as
+# special wiring (flow/hold.tcl), so repairs are on.
+set repair_routed 1
 set repairs [expr {$repair_routed && ($electrical > 0 || $repair_setup || $repair_hold)}]
-if {!$repair_routed && ($electrical > 0 || $repair_setup || $repair_hold)} {
-  puts "eco: repairs on the routed database are off, misses left as routed"
-}
 
 if {[llength $unclocked] || $repairs} {
   set before [net_pins]
@@ -187,44 +178,28 @@ if {$repairs} {
 
 if {[llength $unclocked] || $repairs} {
   # Wires of the nets whose pins changed or moved are routed again
-  set after [net_pins]
-  set rerouted 0
-  dict for {name pins} $after {
-    if {[dict exists $before $name] && [dict get $before $name] eq $pins} continue
-    set net [$block findNet $name]
-    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
-    incr rerouted
-  }
-  puts "eco: [expr {[llength [$block getInsts]] - [dict size $masters]}] cells added, $rerouted nets to route again"
-
-  # The detailed router also reroutes nets that it was not asked to: in
-  # run R10, for one net to route, it left 64 clock trunk nets open and 172
-  # minimum-area errors on them, though it reported no violation. Every net
-  # outside the rerouted set gets its routed wire back afterwards.
-  set held {}
-  foreach net [$block getNets] {
-    set wire [$net getWire]
-    if {$wire eq "NULL"} continue
-    set copy [odb::dbWire_create $block]
-    $copy append $wire
-    lappend held $net $copy
-  }
-
+  set changed [unroute_changed $before [net_pins]]
+  puts "eco: [expr {[llength [$block getInsts]] - [dict size $masters]}] cells added, [dict size $changed] nets to route again"
   global_route -end_incremental
+
+  # The router works with every other routed net held as special wiring
   set_routing_layers -signal $min_routing_layer-$max_routing_layer
-  detailed_route -output_drc $build/8_1_eco_drc.rpt -verbose 1
+  set left [route_holding $build/8_1_eco_drc.rpt $eco_route_rounds $eco_route_iterations]
 
-  set restored 0
-  foreach {net copy} $held {
-    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
-    $copy attach $net
-    incr restored
+  # Antenna rounds as in the detailed-route stage, each routing the nets
+  # that the repair touched with the rest held
+  for {set round 1} {$round <= $antenna_rounds} {incr round} {
+    set violations [check_antennas -report_file $build/8_1_eco_antennas_$round.rpt]
+    puts "eco: antenna round $round, $violations nets in violation"
+    if {$violations == 0} break
+    set before [net_pins]
+    repair_antennas $diode_master -iterations 1 -ratio_margin 30
+    set changed [unroute_changed $before [net_pins]]
+    puts "eco: antenna round $round, [dict size $changed] nets to route again"
+    set left [route_holding $build/8_1_eco_drc.rpt $eco_route_rounds $eco_route_iterations]
   }
-  puts "eco: $restored nets keep their routed wires"
-
-  # A rerouted net can break the antenna rule again. A repair would call the
-  # router once more, so the stage only reports it and sign-off judges it.
-  check_antennas -report_file $build/8_1_eco_antennas.rpt
+  puts "eco: detailed route leaves $left nets in violations"
+  puts "eco: [check_antennas -report_file $build/8_1_eco_antennas.rpt] nets with antenna violations"
 
   extract_corners after
 } else {
