@@ -2,16 +2,11 @@
 source flow/config.tcl
 source flow/corners.tcl
 source flow/hold.tcl
+source flow/eco_lib.tcl
 
-set diode_master sky130_fd_sc_hd__diode_2
 set eco_setup_margin 0.02
 set eco_hold_margin  0.02
-set antenna_rounds   3
-# Rounds of detailed routing with the untouched nets held, and the router's
-# iterations in each
-set eco_route_rounds 3
-set eco_route_iterations 10
-set rules_dir $::env(PDK_ROOT)/sky130A/libs.tech/openlane
+file delete -force $build/8_1_eco_routed.odb $build/8_1_eco.todo {*}[glob -nocomplain $build/8_1_eco_drc_*.rpt]
 
 load_stage_corners 8_detail_route
 set ::clock_tree_built 1
@@ -33,41 +28,6 @@ foreach net [$block getNets] {
   incr renamed
 }
 puts "eco: $renamed nets named like an instance renamed"
-
-# Extraction with the kit's rules, maximum RC at the slow corner and
-# minimum RC at the fast one, as sign-off extracts. The routed wires are
-# copied before it and put back after, because extraction rewrites them and
-# loses the router's patch metal on the way (1,340 met3 minimum-area errors
-# at sign-off in run R8).
-define_process_corner -ext_model_index 0 X
-proc extract_corners {tag} {
-  set kept {}
-  foreach net [$::block getNets] {
-    set wire [$net getWire]
-    if {$wire eq "NULL"} continue
-    set copy [odb::dbWire_create $::block]
-    $copy append $wire
-    lappend kept $net $copy
-  }
-
-  foreach corner {slow fast} rules {max min} {
-    extract_parasitics -ext_model_file $::rules_dir/rules.openrcx.sky130A.$rules.calibre
-    write_spef $::build/8_1_eco_${tag}_$corner.spef
-  }
-
-  foreach {net copy} $kept {
-    odb::dbWire_destroy [$net getWire]
-    $copy attach $net
-  }
-  foreach corner {slow fast} { read_spef -corner $corner $::build/8_1_eco_${tag}_$corner.spef }
-}
-
-proc eco_summary {} {
-  puts "slow (ss_100C_1v60) and fast (ff_n40C_1v95) corners, grade derates, extracted parasitics, propagated clocks"
-  report_design_area
-  corner_slacks
-  report_check_types -max_slew -max_capacitance -max_fanout -violators
-}
 
 extract_corners before
 tee -file $build/8_1_eco_before.rpt -quiet eco_summary
@@ -121,6 +81,7 @@ if {[llength $unclocked] || $repairs} {
   # cells are legalized around them
   set masters {}
   foreach inst [$block getInsts] { dict set masters [$inst getName] [[$inst getMaster] getName] }
+  set places [cell_places]
 
   global_route -start_incremental
   foreach pin $unclocked {
@@ -177,34 +138,24 @@ if {$repairs} {
 }
 
 if {[llength $unclocked] || $repairs} {
-  # Wires of the nets whose pins changed or moved are routed again
+  # Wires of the nets whose pins changed or moved are routed again, and so
+  # are the signal nets whose met1 or li1 wiring crosses an added, resized
+  # or moved cell. Held, those wires closed the new pins (11 pairs of met1
+  # shorts and spacing errors that no router iteration mended, in a trial
+  # on R15's routed database).
   set changed [unroute_changed $before [net_pins]]
-  puts "eco: [expr {[llength [$block getInsts]] - [dict size $masters]}] cells added, [dict size $changed] nets to route again"
+  set crossing [unroute_crossing [changed_cells $places]]
+  puts "eco: [expr {[llength [$block getInsts]] - [dict size $masters]}] cells added, [dict size $changed] nets changed and [dict size $crossing] crossing the edited cells to route again"
   global_route -end_incremental
 
-  # The router works with every other routed net held as special wiring
-  set_routing_layers -signal $min_routing_layer-$max_routing_layer
-  set left [route_holding $build/8_1_eco_drc.rpt $eco_route_rounds $eco_route_iterations]
-
-  # Antenna rounds as in the detailed-route stage, each routing the nets
-  # that the repair touched with the rest held
-  for {set round 1} {$round <= $antenna_rounds} {incr round} {
-    set violations [check_antennas -report_file $build/8_1_eco_antennas_$round.rpt]
-    puts "eco: antenna round $round, $violations nets in violation"
-    if {$violations == 0} break
-    set before [net_pins]
-    repair_antennas $diode_master -iterations 1 -ratio_margin 30
-    set changed [unroute_changed $before [net_pins]]
-    puts "eco: antenna round $round, [dict size $changed] nets to route again"
-    set left [route_holding $build/8_1_eco_drc.rpt $eco_route_rounds $eco_route_iterations]
-  }
-  puts "eco: detailed route leaves $left nets in violations"
-  puts "eco: [check_antennas -report_file $build/8_1_eco_antennas.rpt] nets with antenna violations"
-
-  extract_corners after
+  # The detailed route runs in sessions of its own (flow/eco_route.tcl),
+  # and flow/eco_final.tcl extracts and saves the stage
+  save_stage 8_1_eco_routed
+  set handle [open $build/8_1_eco.todo w]
+  puts $handle [expr {[dict size $changed] + [dict size $crossing]}]
+  close $handle
 } else {
   puts "eco: no repair, the routed database is kept as it is"
+  tee -file $build/8_1_eco.rpt -quiet eco_summary
+  save_stage 8_1_eco
 }
-
-tee -file $build/8_1_eco.rpt -quiet eco_summary
-save_stage 8_1_eco

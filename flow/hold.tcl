@@ -142,33 +142,3 @@ proc violation_nets {report} {
   close $handle
   return [dict keys $names]
 }
-
-# Detailed route of the nets without wires while every routed net is held.
-# Where a held net stands in the way (a held met1 wire over a new cell's
-# pin: 11 pairs of shorts and spacing errors on met1 that no iteration
-# mended, in a trial on R15's routed database), every net of each violation
-# loses its wire and is routed again in the next round, with the rest held.
-# Leaving the signal nets near the edited cells free with their wires
-# instead gave 1,760 violations in the same trial. Returns the number of
-# nets in violations after the last round.
-proc route_holding {report rounds iterations} {
-  set block [ord::get_db_block]
-  set violations 0
-  for {set round 1} {$round <= $rounds} {incr round} {
-    set held [hold_routed_nets]
-    clear_access_points
-    detailed_route -output_drc $report -verbose 1 -droute_end_iter $iterations
-    release_nets $held
-    set names [violation_nets $report]
-    set violations [llength $names]
-    puts "route_holding: round $round, [expr {[llength $held] / 3}] nets held, [llength $names] nets in violations"
-    if {![llength $names]} { return 0 }
-    if {$round == $rounds} break
-    foreach name $names {
-      set net [$block findNet $name]
-      if {$net eq "NULL"} { error "route_holding: no net $name from $report" }
-      if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
-    }
-  }
-  return $violations
-}
