@@ -9,7 +9,7 @@ GRADE    ?= $(BUILD)/grade
 SOURCES  ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 EARLY_OUT ?= build/signoff-early
 # Detailed routes that the ECO stage may run, each in a session of its own
-ECO_ROUTES ?= 4
+ECO_ROUTES ?= 8
 
 # Synthesis maps for delay against this target: the core period less
 # uncertainty, over the late derate, less the flop's own overhead and about

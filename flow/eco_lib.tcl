@@ -4,7 +4,10 @@
 set diode_master sky130_fd_sc_hd__diode_2
 set rules_dir $::env(PDK_ROOT)/sky130A/libs.tech/openlane
 # Router iterations in each ECO route session
-set eco_route_iterations 10
+set eco_route_iterations 6
+# Nets with wiring this close to a violation of one route are routed again
+# in the next (um)
+set eco_violation_margin 2.0
 
 # Extraction with the kit's rules, maximum RC at the slow corner and
 # minimum RC at the fast one, as sign-off extracts. The routed wires are
@@ -70,31 +73,30 @@ proc changed_cells {before} {
   return $changed
 }
 
-# Signal nets whose li1 or met1 wiring (segments, and vias from li1 or met1)
-# overlaps one of the given cells lose their wires, to be routed again.
+# Nets of the given kinds (signal types) whose wiring on the given layers
+# (segments, and vias whose bottom layer is one of them) overlaps one of the
+# boxes ({x1 y1 x2 y2} in database units) lose their wires, to be routed
+# again. Nets with a non-default rule, the clock trunk, keep theirs.
 # Returns their names.
-proc unroute_crossing {cells} {
+proc unroute_over {boxes layers kinds} {
   set block [ord::get_db_block]
   set bin [expr {20 * [$block getDbUnitsPerMicron]}]
-  set boxes {}
   set bins {}
-  foreach inst $cells {
-    set box [$inst getBBox]
-    set b [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-    set index [llength $boxes]
-    lappend boxes $b
-    lassign $b x1 y1 x2 y2
+  set index 0
+  foreach box $boxes {
+    lassign $box x1 y1 x2 y2
     for {set bx [expr {$x1 / $bin}]} {$bx <= $x2 / $bin} {incr bx} {
       for {set by [expr {$y1 / $bin}]} {$by <= $y2 / $bin} {incr by} { dict lappend bins $bx,$by $index }
     }
+    incr index
   }
-  set crossing {}
-  if {![llength $boxes]} { return $crossing }
+  set unrouted {}
+  if {![llength $boxes]} { return $unrouted }
   set itr [odb::dbWirePathItr]
   set path [odb::dbWirePath]
   set path_shape [odb::dbWirePathShape]
   foreach net [$block getNets] {
-    if {[$net isSpecial] || [$net getSigType] ne "SIGNAL"} continue
+    if {[$net isSpecial] || [$net getSigType] ni $kinds || [$net getNonDefaultRule] ne "NULL"} continue
     set wire [$net getWire]
     if {$wire eq "NULL"} continue
     set hit 0
@@ -109,7 +111,7 @@ proc unroute_crossing {cells} {
         } else {
           set layer [[$shape getTechLayer] getName]
         }
-        if {$layer ni {li1 met1}} continue
+        if {$layer ni $layers} continue
         set sx1 [$shape xMin]; set sy1 [$shape yMin]; set sx2 [$shape xMax]; set sy2 [$shape yMax]
         for {set bx [expr {$sx1 / $bin}]} {!$hit && $bx <= $sx2 / $bin} {incr bx} {
           for {set by [expr {$sy1 / $bin}]} {!$hit && $by <= $sy2 / $bin} {incr by} {
@@ -124,8 +126,34 @@ proc unroute_crossing {cells} {
     }
     if {$hit} {
       odb::dbWire_destroy $wire
-      dict set crossing [$net getName] 1
+      dict set unrouted [$net getName] 1
     }
   }
-  return $crossing
+  return $unrouted
+}
+
+# Signal nets whose li1 or met1 wiring crosses one of the given cells lose
+# their wires
+proc unroute_crossing {cells} {
+  set boxes {}
+  foreach inst $cells {
+    set box [$inst getBBox]
+    lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+  return [unroute_over $boxes {li1 met1} SIGNAL]
+}
+
+# Boxes of the detailed router's violations, grown by a margin (um), in
+# database units
+proc violation_boxes {report margin} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set boxes {}
+  set handle [open $report]
+  while {[gets $handle line] >= 0} {
+    if {![regexp {bbox = \(\s*([-\d.]+),\s*([-\d.]+)\s*\) - \(\s*([-\d.]+),\s*([-\d.]+)\s*\)} $line -> x1 y1 x2 y2]} continue
+    lappend boxes [list [expr {round(($x1 - $margin) * $dbu)}] [expr {round(($y1 - $margin) * $dbu)}] \
+      [expr {round(($x2 + $margin) * $dbu)}] [expr {round(($y2 + $margin) * $dbu)}]]
+  }
+  close $handle
+  return $boxes
 }

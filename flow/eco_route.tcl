@@ -29,14 +29,19 @@ set report $build/8_1_eco_drc_$round.rpt
 detailed_route -output_drc $report -verbose 1 -droute_end_iter $eco_route_iterations
 release_nets $held
 
-# Nets of the router's violations lose their wires for the next route
+# Nets of the router's violations, and the signal and clock leaf nets with
+# wiring near a violation, lose their wires for the next route. With the
+# violations' own nets alone, R16's second attempt went from 44 nets in
+# violations after its first route to 22 after its second.
 set names [violation_nets $report]
 foreach name $names {
   set net [$block findNet $name]
   if {$net eq "NULL"} { error "eco route: no net $name in $report" }
   if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
 }
-puts "eco route $round: [llength $names] nets in violations"
+set around [unroute_over [violation_boxes $report $eco_violation_margin] {li1 met1 met2 met3 met4 met5} {SIGNAL CLOCK}]
+puts "eco route $round: [llength $names] nets in violations, [dict size $around] more near them"
+set names [lsort -unique [concat $names [dict keys $around]]]
 
 # Antenna violations get diodes. The repaired nets, and the signal nets
 # whose low wiring crosses a new diode, lose their wires for the next route.
