@@ -81,7 +81,6 @@ if {[llength $unclocked] || $repairs} {
   # cells are legalized around them
   set masters {}
   foreach inst [$block getInsts] { dict set masters [$inst getName] [[$inst getMaster] getName] }
-  set places [cell_places]
 
   global_route -start_incremental
   foreach pin $unclocked {
@@ -138,21 +137,19 @@ if {$repairs} {
 }
 
 if {[llength $unclocked] || $repairs} {
-  # Wires of the nets whose pins changed or moved are routed again, and so
-  # are the signal nets whose met1 or li1 wiring crosses an added, resized
-  # or moved cell. Held, those wires closed the new pins (11 pairs of met1
-  # shorts and spacing errors that no router iteration mended, in a trial
-  # on R15's routed database).
+  # Wires of the nets whose pins changed or moved are routed again. Taking
+  # the wires off the signal nets whose li1 or met1 wiring crosses an edited
+  # cell as well (55 nets) left more violations after the first route, 52
+  # against 22 (R16's third attempt).
   set changed [unroute_changed $before [net_pins]]
-  set crossing [unroute_crossing [changed_cells $places]]
-  puts "eco: [expr {[llength [$block getInsts]] - [dict size $masters]}] cells added, [dict size $changed] nets changed and [dict size $crossing] crossing the edited cells to route again"
+  puts "eco: [expr {[llength [$block getInsts]] - [dict size $masters]}] cells added, [dict size $changed] nets to route again"
   global_route -end_incremental
 
   # The detailed route runs in sessions of its own (flow/eco_route.tcl),
   # and flow/eco_final.tcl extracts and saves the stage
   save_stage 8_1_eco_routed
   set handle [open $build/8_1_eco.todo w]
-  puts $handle [expr {[dict size $changed] + [dict size $crossing]}]
+  puts $handle [dict size $changed]
   close $handle
 } else {
   puts "eco: no repair, the routed database is kept as it is"

@@ -29,37 +29,33 @@ set report $build/8_1_eco_drc_$round.rpt
 detailed_route -output_drc $report -verbose 1 -droute_end_iter $eco_route_iterations
 release_nets $held
 
-# Nets of the router's violations, and the signal and clock leaf nets with
-# wiring near a violation, lose their wires for the next route. With the
-# violations' own nets alone, R16's second attempt went from 44 nets in
-# violations after its first route to 22 after its second.
+# Nets of the router's violations lose their wires for the next route.
+# Taking the wires off the signal and clock leaf nets within 2 um of each
+# violation as well (265 nets after the first route of R16's third attempt)
+# gave 1,660 violations in the next route's first iteration and 810 in its
+# third.
 set names [violation_nets $report]
 foreach name $names {
   set net [$block findNet $name]
   if {$net eq "NULL"} { error "eco route: no net $name in $report" }
   if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
 }
-set around [unroute_over [violation_boxes $report $eco_violation_margin] {li1 met1 met2 met3 met4 met5} {SIGNAL CLOCK}]
-puts "eco route $round: [llength $names] nets in violations, [dict size $around] more near them"
-set names [lsort -unique [concat $names [dict keys $around]]]
+puts "eco route $round: [llength $names] nets in violations"
 
-# Antenna violations get diodes. The repaired nets, and the signal nets
-# whose low wiring crosses a new diode, lose their wires for the next route.
+# Antenna violations get diodes, and the repaired nets lose their wires for
+# the next route.
 set antennas [check_antennas -report_file $build/8_1_eco_antennas_$round.rpt]
 puts "eco route $round: $antennas nets with antenna violations"
 set repaired {}
-set crossing {}
 if {$antennas > 0 && ![llength $names]} {
   set before [net_pins]
-  set places [cell_places]
   repair_antennas $diode_master -iterations 1 -ratio_margin 30
   set repaired [unroute_changed $before [net_pins]]
-  set crossing [unroute_crossing [changed_cells $places]]
-  puts "eco route $round: [dict size $repaired] nets repaired and [dict size $crossing] crossing new diodes to route again"
+  puts "eco route $round: [dict size $repaired] nets to route again after the antenna repair"
 }
 
 save_stage 8_1_eco_routed
-set todo [expr {[llength $names] + [dict size $repaired] + [dict size $crossing]}]
+set todo [expr {[llength $names] + [dict size $repaired]}]
 if {$todo > 0 || $antennas > 0} {
   set handle [open $build/8_1_eco.todo w]
   puts $handle $todo
