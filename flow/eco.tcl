@@ -6,6 +6,10 @@ source flow/eco_lib.tcl
 
 set eco_setup_margin 0.02
 set eco_hold_margin  0.02
+# A net over the slew or load limit is routed again when its routed length
+# exceeds this ratio to its pins' half perimeter, plus a slack in um
+set detour_ratio     1.5
+set detour_slack_um  50
 file delete -force $build/8_1_eco_routed.odb $build/8_1_eco.todo {*}[glob -nocomplain $build/8_1_eco_drc_*.rpt]
 
 load_stage_corners 8_detail_route
@@ -107,12 +111,22 @@ if {[llength $unclocked] || $repairs} {
 }
 
 if {$repairs} {
-  # Fanout repair keeps off the clock delay buffers, as at global route
-  set delay_cells {*/sky130_fd_sc_hd__clkdlybuf4s* */sky130_fd_sc_hd__dlygate* */sky130_fd_sc_hd__dlymetal*}
-  set_dont_use $delay_cells
-  repair_design -slew_margin $slew_margin -cap_margin $cap_margin
-  repair_design -slew_margin $slew_margin -cap_margin $cap_margin
-  unset_dont_use $delay_cells
+  # Slew and load misses on nets whose routes run far longer than their
+  # pins' box are routed again from new global routes. In R15 every such
+  # net had been led round on met1 and met2 by the global route that the
+  # detailed route's antenna repair runs (net35180: 448 um of met5 guides
+  # before, 1,692 um of met1 and met2 after). repair_design does not serve
+  # here: in R16's fourth attempt it left net35180 as it was, and it sized
+  # its new buffers for nets without wires (EST-0027), so that after
+  # routing a buf_1 drove 17 loads at 2.64 ns.
+  set detoured [detoured_violators $detour_ratio $detour_slack_um]
+  foreach net $detoured {
+    odb::dbWire_destroy [$net getWire]
+    set driver [$net getFirstOutput]
+    $driver disconnect
+    $driver connect $net
+  }
+  puts "eco: [llength $detoured] nets over the slew or load limit with detoured routes to route again"
   if {$repair_setup} {
     repair_timing -setup -setup_margin $eco_setup_margin -repair_tns $repair_tns_percent -max_utilization $max_repair_utilization
   }

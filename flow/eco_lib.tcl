@@ -49,3 +49,46 @@ proc eco_summary {} {
   corner_slacks
   report_check_types -max_slew -max_capacitance -max_fanout -violators
 }
+
+# Nets with a pin over its slew or load limit whose routed length is more
+# than ratio times the half perimeter of their pins' box plus slack_um
+proc detoured_violators {ratio slack_um} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set text ""
+  foreach check {-max_slew -max_capacitance} {
+    tee -quiet -variable report "report_check_types $check -violators"
+    append text $report "\n"
+  }
+  set nets {}
+  foreach line [split $text "\n"] {
+    if {![string match "*VIOLATED*" $line]} continue
+    set pin [get_pins -quiet [lindex $line 0]]
+    if {![llength $pin]} continue
+    set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
+    if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] ne "SIGNAL" || [$net getWire] eq "NULL"} continue
+    dict set nets [$net getName] $net
+  }
+  set itr [odb::dbWirePathItr]
+  set path [odb::dbWirePath]
+  set path_shape [odb::dbWirePathShape]
+  set detoured {}
+  dict for {name net} $nets {
+    set length 0
+    $itr begin [$net getWire]
+    while {[$itr getNextPath $path]} {
+      while {[$itr getNextShape $path_shape]} {
+        set shape [$path_shape cget -shape]
+        if {[$shape isVia]} continue
+        set length [expr {$length + abs([$shape getDX] - [$shape getDY])}]
+      }
+    }
+    set box [$net getTermBBox]
+    set half [expr {[$box dx] + [$box dy]}]
+    set long [expr {$length > $ratio * $half + $slack_um * $dbu}]
+    puts [format "eco: %s over a limit, routed %.1f um, pins' half perimeter %.1f um%s" $name \
+      [expr {$length / double($dbu)}] [expr {$half / double($dbu)}] [expr {$long ? ", routed again" : ""}]]
+    if {$long} { lappend detoured $net }
+  }
+  return $detoured
+}
