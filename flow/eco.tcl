@@ -73,9 +73,15 @@ puts "eco: [llength $unclocked] clock pins without a net"
 # Repairs on the routed database rerouted 886 nets in R10, and the detailed
 # router then left 67 clock trunk nets open while it reported no violation;
 # in two trials on R12's routed database it moved 141 clock trunk nets for
-# 10 rerouted nets. The router now works with every untouched net held as
-# special wiring (flow/hold.tcl), so repairs are on.
-set repair_routed 1
+# 10 rerouted nets. With every untouched net held as special wiring
+# (flow/hold.tcl, flow/eco_route.tcl) the routes of R16's ECO stage came out
+# clean by the router's own count and left the clock trunk as it was, but
+# its repairs did not mend R15's slew misses, and sign-off's routing check
+# found one met1 spacing error between a rerouted net and a held one
+# (net35973 and net29918), which the router had not reported. Until both
+# are understood the repairs stay off, and the stage mends only unconnected
+# clock pins; set repair_routed to 1 to run them.
+set repair_routed 0
 set repairs [expr {$repair_routed && ($electrical > 0 || $repair_setup || $repair_hold)}]
 
 if {[llength $unclocked] || $repairs} {
@@ -153,8 +159,8 @@ if {$repairs} {
 if {[llength $unclocked] || $repairs} {
   # Wires of the nets whose pins changed or moved are routed again. Taking
   # the wires off the signal nets whose li1 or met1 wiring crosses an edited
-  # cell as well (55 nets) left more violations after the first route, 52
-  # against 22 (R16's third attempt).
+  # cell as well (55 nets) left more violations after the first route, 34
+  # against 22 on 44 nets against 23 (R16's second attempt).
   set changed [unroute_changed $before [net_pins]]
   puts "eco: [expr {[llength [$block getInsts]] - [dict size $masters]}] cells added, [dict size $changed] nets to route again"
   global_route -end_incremental

@@ -26,12 +26,13 @@ R12    sign-off               -0.322    -2.79     +0.062     0         0     78,
 R13    sign-off               -0.238    -1.11     +0.066     0         0     78,654   741,066      R12 tree database, second repair round after legalization
 R14    sign-off               -0.035    -0.035    +0.034     0         0     78,654   741,066      R13 and useful skew at the repair stage
 R15    sign-off               +0.117    0.00      +0.037     0         0     78,654   741,066      R14 and a 40% slew margin at the repair stage
+R16    sign-off               +0.118    0.00      +0.037     0         1     78,654   741,066      R15 routed database, ECO repairs routed with the other nets held
 =====  =====================  ========  ========  =========  ========  ====  =======  ===========  =================================================
 
 R6's figures are the extracted timing of its routed database (flow/eco.tcl's
 report), and its DRC count is the detailed router's. R9's are those of its
 repair stage on the calibrated placement estimate, since its build was lost
-before detailed routing. R10's and R12 to R15's are the sign-off run's, and R11's
+before detailed routing. R10's and R12 to R16's are the sign-off run's, and R11's
 those of its tree stage (R11 was stopped in its first global route). R7's are those of its
 global routes, since it was stopped in detailed routing. R8's are the
 sign-off run's, with parasitics extracted from the final layout.
@@ -70,3 +71,7 @@ Records
   (the second repair round after legalization, useful skew at the repair
   stage, and the 40% slew margin), with two trials of repair on the routed
   database of R12.
+- R16: ``route-6.rst``, the cause of R15's slew misses, the clock trunk
+  routed alone, and the ECO stage's repairs on R15's routed database with
+  the other nets held (five attempts). R16's DRC figure is the sign-off
+  routing check's one met1 spacing error.

@@ -59,29 +59,50 @@ scaled by the grade, and are estimates. runs/route-5.rst records R13 to
 R15 and the trials of repair on the routed database; R12 is in
 runs/route-4.rst and runs/signoff-r12.rst.
 
+R16 (runs/route-6.rst) ran the ECO stage with its repairs on and its
+routes made with every untouched net held, on a copy of R15's build up to
+its detailed route, at commit a81cf2c (the ECO stage on 6 threads, the
+finishing stage, sign-off and the project's own checks on 8). Its sign-off
+call (without `--record`) gave SIGNOFF FAIL: setup +0.118 ns and hold
++0.037 ns as in R15, the same 27 slew pins at the slow corner (worst
+1.095 ns) and one at the typical corner, the same 'tool:' rows, and one
+met1 spacing error (routing check and DRC rule m1.2) between a rerouted
+net and a held one. It is not the table's run, and the ECO stage's repairs are off again,
+as they were in R15.
+
 What is open, in order of weight:
 
 - Data slew: 27 pins over 0.75 ns at the slow corner (worst 1.114 ns) and
-  one at the typical corner (0.767 ns), all in R15. The worst is the lane 0
-  history memory's `din0[23]`, driven by a detour buffer with which the
-  repair stage leads the net around the memories; the others are nets that
-  the antenna repairs loaded with diodes after slew repair (8, 11 and 2
-  diodes, 0.80 to 0.96 ns) and one net at 0.77 ns. R14, with a 30% slew
-  margin in the repair stage, had 7 pins (worst 0.796 ns), R13 18 and R12
-  16. A 40% margin did not reach the diodes, and 50% crashed
-  `repair_design`.
-- Repair on the routed database is off. In two trials on R12's routed
-  database (runs/route-5.rst), every detailed route on the routed database
-  rerouted clock trunk nets that no edit touched: with three driver resizes
-  and 10 nets to route, 141 clock nets changed their routes and setup went
-  from -0.322 to -0.453 ns. Earlier, putting the other nets' wires back
-  after the route shorted the new routes (R12 trial).
+  one at the typical corner (0.767 ns), all in R15. All 27 sit on four nets
+  that the detailed route's antenna repair rerouted: the global route that
+  `repair_antennas` runs gave them long met1 and met2 guides, so the net
+  into the lane 0 history memory's `din0[23]` went from 448 um of met5
+  guides to 1,692 um of met1 and met2 with 11 diodes (runs/route-6.rst).
+  The repair stage's slew repair runs before that and cannot see it: R14,
+  at a 30% margin, had 7 pins (worst 0.796 ns), R15 at 40% 27, and 50%
+  crashed `repair_design`.
+- Repair on the routed database stays off. The ECO stage can now route with
+  every untouched net held as special wiring (flow/hold.tcl,
+  flow/eco_route.tcl, one router session per route): in R16, on R15's
+  routed database, its routes converged in five sessions with no violation
+  by the router's count, and no trunk net moved. But its repairs did not
+  mend the misses: `repair_design` left the memory net as it was and sized
+  new buffers for nets without wires (2.64 ns after routing), and routing
+  the four nets again kept their guides and their routes. R16's sign-off
+  found 27 pins at the slow corner (worst 1.095 ns) and one met1 spacing
+  error between a rerouted net and a held one, which the router had not
+  reported. With the repairs off, the stage is as in R15.
 - Clock trunk layers (the project's own check): 175 of 178 trunk nets carry
   wiring outside the rule: low-layer pieces beyond pin access (338 from one
   pin over 1.6 um, 124 joining pins, 28 away from pins), 10 nets with met5,
-  2 narrow on met3/met4, and one net without the double rule. The detailed
-  router lays them off their met3 and met4 guides, and it has no per-net
-  layer range.
+  2 narrow on met3/met4, and one net without the double rule. Routed alone
+  on R15's global routes, with no other net in the way
+  (scripts/trunk_route_trial.tcl), the trunk still had 175 nets outside the
+  rule (323 pieces from one pin over 1.6 um, 101 joining pins): the pieces
+  come from the detailed router's pin access inside each pin's routing
+  cell, not from congestion, and the router has no per-net layer range. The
+  met5 pieces come from the global route's guides; with those moved to met3
+  the trial had none.
 - The useful skew (flow/skew.tcl) does not keep port registers out of its
   choice. In R15 the port-register skew of `clk_core` at the slow corner is
   0.488 ns against sign-off's limit of 0.5 ns (R14: 0.486 ns, at a
@@ -89,7 +110,7 @@ What is open, in order of weight:
 - The sign-off command reads the memories' early check derate at the slow
   corner (0.4993) as helping. The memories' hold times are negative, so the
   factor tightens their hold checks, as the grade requires. This is listed
-  as a fault of the command (a "tool:" row), seen again in R12 to R15 under
+  as a fault of the command (a "tool:" row), seen again in R12 to R16 under
   signoff 1.6d, and the grade check stands in.
 
 Closed in R15: setup at the slow corner (R12 -0.322 ns on 35 endpoints,
