@@ -218,7 +218,10 @@ changed its route (the leaf net ``u_cfg_decoder.g_buffer[13].u_gate.gated_clk``,
 rerouted in a violation pair); no trunk net changed, and 29 signal nets did
 (routed lengths by layer from ``scripts/net_layer_lengths.tcl`` on R15's and
 R16's ECO databases). The 'tool:' rows of the sdc check read as in R12 to
-R15.
+R15. The project's own checks on R16 (same call): grade, clock slew
+(0.340 ns worst, at the slow corner), floorplan, scan shift, four-state,
+size and views pass; clock layers fails with R15's counts (175 of 178 trunk
+nets, 338 / 124 / 28 low-layer pieces, 10 nets with met5).
 
 R16 closes nothing, and its ECO repairs are off again (``repair_routed``
 in ``flow/eco.tcl``), as in R15: the held routing works, but the repairs
