@@ -42,14 +42,6 @@ proc eco_summary {} {
   report_check_types -max_slew -max_capacitance -max_fanout -violators
 }
 
-
-proc eco_summary {} {
-  puts "slow (ss_100C_1v60) and fast (ff_n40C_1v95) corners, grade derates, extracted parasitics, propagated clocks"
-  report_design_area
-  corner_slacks
-  report_check_types -max_slew -max_capacitance -max_fanout -violators
-}
-
 # Nets with a pin over its slew or load limit whose routed length is more
 # than ratio times the half perimeter of their pins' box plus slack_um
 proc detoured_violators {ratio slack_um} {
