@@ -105,7 +105,7 @@ $(BUILD)/.route_repair.hash: $(BUILD)/.cts.hash FORCE
 $(BUILD)/.global_route.hash: $(BUILD)/.route_repair.hash FORCE
 	@$(STAMP) $@ $< flow/route_global.tcl flow/route_setup.tcl flow/corners.tcl $(COMMON)
 $(BUILD)/.detail_route.hash: $(BUILD)/.global_route.hash FORCE
-	@$(STAMP) $@ $< flow/route_detail.tcl $(COMMON)
+	@$(STAMP) $@ $< flow/route_detail.tcl flow/guides.tcl $(COMMON)
 $(BUILD)/.eco.hash: $(BUILD)/.detail_route.hash FORCE
 	@$(STAMP) $@ $< flow/eco.tcl flow/eco_route.tcl flow/eco_final.tcl flow/eco_lib.tcl flow/hold.tcl ECO_ROUTES=$(ECO_ROUTES) flow/corners.tcl sdc/chsim_flow.sdc sdc/chsim_func.sdc $(GRADE_TIMING) PDK_ROOT=$(PDK_ROOT) $(COMMON)
 $(BUILD)/.final.hash: $(BUILD)/.eco.hash FORCE
