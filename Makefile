@@ -103,7 +103,7 @@ $(BUILD)/.cts.hash: $(BUILD)/.placed.hash FORCE
 $(BUILD)/.route_repair.hash: $(BUILD)/.cts.hash FORCE
 	@$(STAMP) $@ $< flow/route_repair.tcl flow/route_setup.tcl flow/detours.tcl flow/skew.tcl flow/corners.tcl flow/crossings.tcl $(COMMON)
 $(BUILD)/.global_route.hash: $(BUILD)/.route_repair.hash FORCE
-	@$(STAMP) $@ $< flow/route_global.tcl flow/route_setup.tcl flow/corners.tcl $(COMMON)
+	@$(STAMP) $@ $< flow/route_global.tcl flow/upsize.tcl flow/route_setup.tcl flow/corners.tcl $(COMMON)
 $(BUILD)/.detail_route.hash: $(BUILD)/.global_route.hash FORCE
 	@$(STAMP) $@ $< flow/route_detail.tcl flow/guides.tcl $(COMMON)
 $(BUILD)/.eco.hash: $(BUILD)/.detail_route.hash FORCE

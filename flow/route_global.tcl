@@ -2,6 +2,7 @@
 # final global routes
 source flow/config.tcl
 source flow/corners.tcl
+source flow/upsize.tcl
 
 load_stage_corners 7_1_repair
 source flow/route_setup.tcl
@@ -16,6 +17,11 @@ set overflow [route_overflow $route_log]
 set handle [open $build/7_overflow.txt w]
 puts $handle $overflow
 close $handle
+
+# Drivers of nets near the slew limit on these routes take a stronger cell
+# (flow/upsize.tcl), before the antenna repair
+estimate_parasitics -global_routing
+puts "global route: [upsize_slow_drivers] drivers resized"
 
 # Antennas. The memories' run-time LEFs give their inputs a gate area, so
 # nets into the memories are repaired too.
