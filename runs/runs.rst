@@ -75,3 +75,7 @@ Records
   routed alone, and the ECO stage's repairs on R15's routed database with
   the other nets held (five attempts). R16's DRC figure is the sign-off
   routing check's one met1 spacing error.
+- R17 and R19: ``route-7.rst``, the detailed route's antenna repair with the
+  repaired nets kept on their global routes (R17, on R15's global routes),
+  and stronger drivers at the global-route stage (R19, on R17's repair
+  database); R19 is the README table's run.

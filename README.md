@@ -10,109 +10,112 @@ input and the faded samples leave on an AXI4-Stream output. The block is one
 flat level, `chsim`, on sky130hd with six SRAM macros and an 82 MHz core clock,
 built for 15 years of continuous rack operation.
 
-![routed layout of run R15](runs/routed.png)
+![routed layout of run R19](runs/routed.png)
 
 ## Targets and results
 
-The design is not signed off. The latest run is R15, which started from
-R12's tree database and ran the stages from the repair stage on, the
-sign-off command and the project's own checks. Its verdict was SIGNOFF
-OPEN: 27 checks pass, and every check that fails is on the pending list.
-Setup and hold are met in both modes at every corner. Only SIGNOFF PASS is
-signed off. Release 1.1 comes from run R12 and release 1.0 from run R10
-(both SIGNOFF OPEN). The misses that remain are listed below, each with its
-best figure and cause, and in signoff/pending.
+The design is not signed off. The latest run is R19, which reran the
+global-route stage and every stage after it on a copy of R17's build, with
+drivers made stronger at global route and the detailed route's antenna
+repair kept on its nets' global routes. Its verdict was SIGNOFF OPEN: 28
+checks pass, and the one check that fails, sdc, fails only in its two
+'tool:' rows. Setup and hold are met in both modes at every corner, and no
+data pin is over the slew limit at any corner. The project's own clock-layer
+check still fails. Only SIGNOFF PASS is signed off. Release 1.1 comes from
+run R12 and release 1.0 from run R10 (both SIGNOFF OPEN). The misses that
+remain are listed below, each with its best figure and cause, and in
+signoff/pending.
 
 | target | specification | result | run |
 |---|---|---|---|
-| sustained rate, both paths with 256 taps | at least 310 kS/s | 316.6 kS/s | R15 sign-off, bench `workload` |
-| latency, idle lane, 256 taps | at most 3752 ns | 3531 ns | R15 sign-off, bench `latency` |
-| bench runs on the RTL and both netlists | all pass | all pass | R15 sign-off, bench and gatesim |
-| line and branch coverage | 90% | 99.8% and 99.6% | R15 sign-off, coverage |
-| mutants caught | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 | R15 sign-off, mutants |
-| logic cells (synthesized, buffers and ties aside) | at most 148,000 (planned 74,000) | 73,597 | R15 sign-off, size |
-| die area | at most 3,541,100 um2 (freeze outline) | 3,541,015 um2 (2371.30 x 1493.28 um) | R15 sign-off, goals |
-| setup, slow corner, 82 MHz, extracted | met | met in both modes, worst +0.117 ns (func) | R15 sign-off, slack |
-| hold, slow and fast corners, extracted | met | met in both modes, worst +0.037 ns | R15 sign-off, slack |
-| clock slew at register pins, typical corner | at most 150 ps | met, worst 126 ps | R15 sign-off, clocks |
-| clock slew at every tree pin, every corner and mode | at most 0.40 ns | met, worst 0.340 ns at the slow corner | R15, make clock-slew |
-| clock trunk on met3 and met4 at double width | no exception | 175 of 178 trunk nets with wiring outside the rule | R15, make clock-layers |
-| data slew | at most 0.75 ns | 27 pins over at ss, worst 1.114 ns; 1 at tt (R14: 7 at ss, worst 0.796 ns) | R15 sign-off, electrical |
-| DRC, LVS, antennas | clean | clean | R15 sign-off |
-| static IR drop per rail | at most 3% | 0.060% (VSS), 0.053% (VDD), an estimate | R15 sign-off, ir |
-| power on the workload, typical corner | (recorded) | 154.9 mW, an estimate (the memories count only as their Liberty states) | R15 sign-off, power |
+| sustained rate, both paths with 256 taps | at least 310 kS/s | 316.6 kS/s | R19 sign-off, bench `workload` |
+| latency, idle lane, 256 taps | at most 3752 ns | 3531 ns | R19 sign-off, bench `latency` |
+| bench runs on the RTL and both netlists | all pass | all pass | R19 sign-off, bench and gatesim |
+| line and branch coverage | 90% | 99.8% and 99.6% | R19 sign-off, coverage |
+| mutants caught | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 | R19 sign-off, mutants |
+| logic cells (synthesized, buffers and ties aside) | at most 148,000 (planned 74,000) | 73,597 | R19 sign-off, size |
+| die area | at most 3,541,100 um2 (freeze outline) | 3,541,015 um2 (2371.30 x 1493.28 um) | R19 sign-off, goals |
+| setup, slow corner, 82 MHz, extracted | met | met in both modes, worst +0.100 ns (func) | R19 sign-off, slack |
+| hold, slow and fast corners, extracted | met | met in both modes, worst +0.020 ns (fast corner) | R19 sign-off, slack |
+| clock slew at register pins, typical corner | at most 150 ps | met, worst 127 ps | R19 sign-off, clocks |
+| clock slew at every tree pin, every corner and mode | at most 0.40 ns | met, worst 0.341 ns at the slow corner | R19, make clock-slew |
+| clock trunk on met3 and met4 at double width | no exception | 175 of 178 trunk nets with wiring outside the rule | R19, make clock-layers |
+| data slew | at most 0.75 ns | met at every corner, worst 0.681 ns at ss (R15: 27 pins over, worst 1.114 ns) | R19 sign-off, electrical |
+| DRC, LVS, antennas | clean | clean | R19 sign-off |
+| static IR drop per rail | at most 3% | 0.060% (VSS), 0.053% (VDD), an estimate | R19 sign-off, ir |
+| power on the workload, typical corner | (recorded) | 155.1 mW, an estimate (the memories count only as their Liberty states) | R19 sign-off, power |
 
-R15 ran in one build folder, which began with a copy of R12's build up to
-and including its tree stage; every stage up to the tree has the same
-inputs at R15's commits as where R12 ran it, so the content stamps reran
-none of them. The repair, global-route and detailed-route stages ran on
-commit e560d05 (the 40% slew margin, with the useful skew of a4cd447), and
-the ECO and finishing stages on commit 26d8805 (nets named like an
-instance renamed). A first sign-off call there was stopped after its
-timing checks had found setup and hold met, since the pending list's slack
-row then had nothing under it. The sign-off call of the table (with
-`--record`, which renewed runs/signoff.csv) and the project's own checks
-ran on commit 05a1dfe, which differs from 26d8805 only in the pending list.
-Every figure in the table comes from that one build. Timing figures that
-pass through a memory rest on the memories' typical-only Liberty views,
-scaled by the grade, and are estimates. runs/route-5.rst records R13 to
-R15 and the trials of repair on the routed database; R12 is in
-runs/route-4.rst and runs/signoff-r12.rst.
+R19 ran in one build folder, which began as a copy of R17's, itself a copy
+of R15's build up to its global-route stage. R15's build began with a copy
+of R12's build up to and including its tree stage, and ran its repair stage
+on commit e560d05. Every stage up to the repair stage has the same inputs
+at R19's commits as where it ran, so the content stamps reran none of them.
+The global-route, detailed-route, ECO, finishing and GDS stages, a first
+sign-off call and the project's own checks ran on commit ec2dba0, on 8
+threads. That first call gave SIGNOFF FAIL only because the pending list
+still held the data-slew row, which then matched no failure. The sign-off
+call of the table (with `--record`, which renewed runs/signoff.csv) ran on
+commit 2d620d9, which differs from ec2dba0 only in the pending list. Every
+figure in the table comes from that one build. Timing figures that pass
+through a memory rest on the memories' typical-only Liberty views, scaled
+by the grade, and are estimates. runs/route-7.rst records R17 and R19,
+runs/route-6.rst R16, runs/route-5.rst R13 to R15, and runs/route-4.rst
+and runs/signoff-r12.rst R12.
 
-R16 (runs/route-6.rst) ran the ECO stage with its repairs on and its
-routes made with every untouched net held, on a copy of R15's build up to
-its detailed route, at commit a81cf2c (the ECO stage on 6 threads, the
-finishing stage, sign-off and the project's own checks on 8). Its sign-off
-call (without `--record`) gave SIGNOFF FAIL: setup +0.118 ns and hold
-+0.037 ns as in R15, the same 27 slew pins at the slow corner (worst
-1.095 ns) and one at the typical corner, the same 'tool:' rows, and one
-met1 spacing error (routing check and DRC rule m1.2) between a rerouted
-net and a held one. It is not the table's run, and the ECO stage's repairs are off again,
-as they were in R15.
+R17 (runs/route-7.rst) ran the detailed-route stage and every stage after it
+on a copy of R15's build up to its global route, at commit 9e85d6c, where
+nets that the antenna repair's global routes detour keep their old guides
+(flow/guides.tcl). Its sign-off call gave SIGNOFF OPEN: setup +0.114 ns,
+hold +0.035 ns, and 11 pins over the slew limit at the slow corner (worst
+0.903 ns), all on one net driven by a `buf_2`, against R15's 27. R16
+(runs/route-6.rst) ran the ECO stage with its repairs on and every untouched
+net held, on R15's routed database: SIGNOFF FAIL, with R15's slew misses
+and one met1 spacing error between a rerouted and a held net, so the ECO
+stage's repairs stay off.
 
 What is open, in order of weight:
 
-- Data slew: 27 pins over 0.75 ns at the slow corner (worst 1.114 ns) and
-  one at the typical corner (0.767 ns), all in R15. All 27 sit on four nets
-  that the detailed route's antenna repair rerouted: the global route that
-  `repair_antennas` runs gave them long met1 and met2 guides, so the net
-  into the lane 0 history memory's `din0[23]` went from 448 um of met5
-  guides to 1,692 um of met1 and met2 with 11 diodes (runs/route-6.rst).
-  The repair stage's slew repair runs before that and cannot see it: R14,
-  at a 30% margin, had 7 pins (worst 0.796 ns), R15 at 40% 27, and 50%
-  crashed `repair_design`.
-- Repair on the routed database stays off. The ECO stage can now route with
+- Clock trunk layers (the project's own check): in R19, 175 of 178 trunk
+  nets carry wiring outside the rule: low-layer pieces beyond pin access
+  (346 from one pin over 1.6 um, 120 joining pins, 33 away from pins), 10
+  nets with met5, 2 narrow on met3/met4, and one net without the double
+  rule (R15 and R17 also 175). Routed alone on R15's global routes, with no
+  other net in the way (scripts/trunk_route_trial.tcl), the trunk still had
+  175 nets outside the rule (323 pieces from one pin over 1.6 um, 101
+  joining pins): the pieces come from the detailed router's pin access
+  inside each pin's routing cell, not from congestion, and the router has
+  no per-net layer range. The met5 pieces come from the global route's
+  guides; with those moved to met3 the trial had none. The net without the
+  rule, `clkbuf_trunk_34_clk`, was a leaf net when the tree stage set the
+  rule; the stage's detour round the memories then moved its loads behind
+  a new buffer, which left it a trunk net with the default rule. Neither
+  cause has a fix in the flow yet.
+- Repair on the routed database stays off. The ECO stage can route with
   every untouched net held as special wiring (flow/hold.tcl,
-  flow/eco_route.tcl, one router session per route): in R16, on R15's
-  routed database, its routes converged in five sessions with no violation
-  by the router's count, and no trunk net moved. But its repairs did not
-  mend the misses: `repair_design` left the memory net as it was and sized
-  new buffers for nets without wires (2.64 ns after routing), and routing
-  the four nets again kept their guides and their routes. R16's sign-off
-  found 27 pins at the slow corner (worst 1.095 ns) and one met1 spacing
-  error between a rerouted net and a held one, which the router had not
-  reported. With the repairs off, the stage is as in R15.
-- Clock trunk layers (the project's own check): 175 of 178 trunk nets carry
-  wiring outside the rule: low-layer pieces beyond pin access (338 from one
-  pin over 1.6 um, 124 joining pins, 28 away from pins), 10 nets with met5,
-  2 narrow on met3/met4, and one net without the double rule. Routed alone
-  on R15's global routes, with no other net in the way
-  (scripts/trunk_route_trial.tcl), the trunk still had 175 nets outside the
-  rule (323 pieces from one pin over 1.6 um, 101 joining pins): the pieces
-  come from the detailed router's pin access inside each pin's routing
-  cell, not from congestion, and the router has no per-net layer range. The
-  met5 pieces come from the global route's guides; with those moved to met3
-  the trial had none.
+  flow/eco_route.tcl, one router session per route), but in R16 its
+  repairs did not mend R15's slew misses and sign-off found one met1
+  spacing error between a rerouted net and a held one, which the router had
+  not reported. With the repairs off, the stage only extracts and saves.
+- Hold at the fast corner has +0.020 ns in R19 (R17 +0.035 ns); the flow's
+  own extraction at the ECO stage read one scan input at -0.008 ns there.
 - The useful skew (flow/skew.tcl) does not keep port registers out of its
-  choice. In R15 the port-register skew of `clk_core` at the slow corner is
-  0.488 ns against sign-off's limit of 0.5 ns (R14: 0.486 ns, at a
-  delayed multiply-accumulate register).
+  choice. In R19 the port-register skew of `clk_core` at the slow corner is
+  0.487 ns against sign-off's limit of 0.5 ns (R15: 0.488 ns).
 - The sign-off command reads the memories' early check derate at the slow
   corner (0.4993) as helping. The memories' hold times are negative, so the
   factor tightens their hold checks, as the grade requires. This is listed
-  as a fault of the command (a "tool:" row), seen again in R12 to R16 under
+  as a fault of the command (a "tool:" row), seen again in R12 to R19 under
   signoff 1.6d, and the grade check stands in.
 
+Closed in R19: data slew. R15's 27 pins over the limit sat on four nets
+that the global route inside the detailed route's antenna repair led round
+on met1 and met2; such nets now keep their own global routes with guides
+added to their new diodes (flow/guides.tcl, R17: 11 pins left, all on one
+net). That last net was a `buf_2` on a 600 um route, under the limit on
+the global routes' parasitics and 1.35 times that extracted; drivers of
+nets over 70% of the limit at global route now take the next drive
+strength (flow/upsize.tcl, 615 cells in R19). R19's worst data slew is
+0.681 ns.
 Closed in R15: setup at the slow corner (R12 -0.322 ns on 35 endpoints,
 R13 -0.238 ns on 13, R14 -0.035 ns on 1), by a second round of setup and
 hold repair after legalization in the repair stage and by useful skew
