@@ -96,8 +96,12 @@ What is open, in order of weight:
   repairs did not mend R15's slew misses and sign-off found one met1
   spacing error between a rerouted net and a held one, which the router had
   not reported. With the repairs off, the stage only extracts and saves.
-- Hold at the fast corner has +0.020 ns in R19 (R17 +0.035 ns); the flow's
-  own extraction at the ECO stage read one scan input at -0.008 ns there.
+- Hold at the fast corner has +0.020 ns in R19 (R17 +0.035 ns), and the
+  flow's own extraction at the ECO stage read that scan input at -0.008 ns.
+  The global-route stage's upsizing (flow/upsize.tcl) does not leave
+  registers out: it took the path's launch register from `sdfxtp_1` to
+  `sdfxtp_2`, which shortened its clock-to-output on a scan path whose
+  capture clock comes 0.445 ns later. A weakness, not mended.
 - The useful skew (flow/skew.tcl) does not keep port registers out of its
   choice. In R19 the port-register skew of `clk_core` at the slow corner is
   0.487 ns against sign-off's limit of 0.5 ns (R15: 0.488 ns).
