@@ -164,3 +164,59 @@ The ECO stage's hold figure comes from the flow's own extraction, which in
 R17 read 0.017 ns below sign-off's at the fast corner; sign-off found hold
 met in R19 (below). The ECO stage's repairs stay off (R16), so nothing was
 changed there.
+
+R19's sign-off. The first call (``make signoff`` at ec2dba0) read:
+
+    SIGNOFF FAIL chsim (not signed off): 28 passed; failed: electrical;
+    open: sdc; not applicable: frozen, rebuilt, levels, faults
+
+Every electrical item passed; the check failed only on its pending row,
+which matched no failure any more ("nothing fails under the pending row
+chsim:electrical: remove the row"). With that row taken out of the pending
+list (commit 2d620d9), the call of the README table ran again on the same
+build with ``--record``:
+
+    SIGNOFF OPEN chsim (not signed off): 28 passed; open: sdc; not
+    applicable: frozen, rebuilt, levels, faults, record
+
+=====================================  =====================  =====================  =====================
+figure                                 R15                    R17                    R19
+=====================================  =====================  =====================  =====================
+setup, func, ss (ns)                   +0.117                 +0.114                 +0.100
+hold, worst (ns)                       +0.037 (ff)            +0.035 (ff)            +0.020 (ff)
+data slew over 0.75 ns, ss             27 pins, 1.114 ns      11 pins, 0.903 ns      none (worst 0.681 ns)
+data slew over 0.75 ns, tt             1 pin, 0.767 ns        none                   none (worst 0.394 ns)
+cell area (um2)                        974,512                974,535                977,299
+port-register skew, clk_core (ns)      0.488                  0.488                  0.487
+routing check, DRC, antenna, LVS       pass                   pass                   pass
+=====================================  =====================  =====================  =====================
+
+The project's own checks on R19 (the first call's ``make signoff``): grade,
+clock slew (0.341 ns worst, at the slow corner), floorplan, scan shift,
+four-state, size and views pass; clock layers fails with 175 of 178 trunk
+nets (346 low-layer pieces from one pin over 1.6 um, 120 joining pins, 33
+away from pins, 10 nets with met5, 2 narrow, 1 without the double rule).
+The trunk net that kept its guides in the first antenna round
+(``clknet_0_clk_core_memory``) is among the 175. The net without the double
+rule is ``clkbuf_trunk_34_clk``: in R17's tree database its only load is
+``clkbuf_detour_135494``, so the tree stage's detour round the memories
+moved its loads behind a new buffer after the stage had set the rule on
+the nets whose loads were all tree buffers, when this one still fed clock
+gates. Not mended here: the fix is in the tree stage, which no run of this
+record reran.
+
+``runs/routed.png`` and ``runs/clock_tree.png`` are R19's (``make
+routed-image`` and ``make clock-image`` on R19's build).
+
+Hold at the fast corner fell from +0.035 ns to +0.020 ns. R19's worst hold
+path runs from ``g_lane[0].u_lane.u_filter.g_component[0].noise_product_7[28]_reg/Q``
+to the scan input ``SCD`` of ``g_component[1].gain_7[14]_reg``, with the
+capture clock 0.445 ns later than the launch clock at the fast corner (the
+flow's own extraction at the ECO stage). The upsizing took that launch
+register from ``sdfxtp_1`` (R17) to ``sdfxtp_2``, so its clock-to-output
+came down on a path with no hold buffer. The upsizing does not leave
+registers out; that is a weakness of ``flow/upsize.tcl``, listed here and
+not mended.
+
+Not checked in this record: R19 was not run from an empty build folder (its
+stages up to the repair stage are R12's and R15's, with the same inputs).

@@ -229,8 +229,8 @@ floorplan and scan check and the scan shift simulation on it, and the
 four-state reset simulation on the RTL and the synthesized netlist. CI
 places lightly, in build/ci, with global placement that has no timing weights
 and legal placement without electrical or setup repair, because none of its
-checks judges slew or slack. A clean run of .ci/run took 10 minutes on 6
-threads beside a flow run (commit 8297da5). `make place` builds the
+checks judges slew or slack. A clean run of .ci/run took 15 minutes on 4
+threads beside a sign-off run (commit 049030f). `make place` builds the
 full flow through legal placement in build/chsim.
 
     make signoff
