@@ -559,21 +559,30 @@ source $grade/ndr.tcl
 set rule [$block findNonDefaultRule clock_double]
 if {$rule eq "NULL"} { error "clock_tree: no rule clock_double in $grade/ndr.tcl" }
 proc tree_instance {inst} { regexp {^(clkbuf|delaybuf|clkload)} [$inst getName] }
-set clock_nets [list [$block findNet clk_core] [$block findNet clk_stream]]
-foreach inst [$block getInsts] {
-  if {[regexp {^(clkbuf|delaybuf)} [$inst getName]] || [string match *sdlclkp* [[$inst getMaster] getName]]} {
-    lappend clock_nets [[$inst findITerm [expr {[string match *sdlclkp* [[$inst getMaster] getName]] ? "GCLK" : "X"}]] getNet]
+# The clock ports' nets and the output nets of the tree's buffers and gates
+proc tree_nets {} {
+  set block [ord::get_db_block]
+  set nets [list [$block findNet clk_core] [$block findNet clk_stream]]
+  foreach inst [$block getInsts] {
+    if {[regexp {^(clkbuf|delaybuf)} [$inst getName]] || [is_gate $inst]} {
+      set net [[output_of $inst] getNet]
+      if {$net ne "NULL"} { lappend nets $net }
+    }
   }
+  return $nets
+}
+# A trunk net drives tree buffers only
+proc is_trunk_net {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    if {![tree_instance [$iterm getInst]]} { return 0 }
+  }
+  return 1
 }
 set trunk_drivers {}
 set leaf_nets 0
-foreach net $clock_nets {
-  set trunk 1
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} continue
-    if {![tree_instance [$iterm getInst]]} { set trunk 0; break }
-  }
-  if {!$trunk} { incr leaf_nets; continue }
+foreach net [tree_nets] {
+  if {![is_trunk_net $net]} { incr leaf_nets; continue }
   $net setNonDefaultRule $rule
   set driver [$net getFirstOutput]
   if {$driver ne "NULL" && [regexp {^(clkbuf|delaybuf)} [[$driver getInst] getName]]} { lappend trunk_drivers [$driver getInst] }
@@ -678,6 +687,18 @@ foreach detour $detours {
   incr index
 }
 puts "clock_tree: [llength $detours] clock nets led around the memories"
+
+# A leaf net whose loads all moved behind a detour buffer now drives only
+# that buffer: it has become a trunk net and takes the trunk's rule. (In R19
+# the rule was set before the detours only, and clkbuf_trunk_34_clk, left
+# driving clkbuf_detour_135494 alone, was routed without it.)
+set new_trunks {}
+foreach net [tree_nets] {
+  if {[$net getNonDefaultRule] ne "NULL" || ![is_trunk_net $net]} continue
+  $net setNonDefaultRule $rule
+  lappend new_trunks [$net getName]
+}
+puts "clock_tree: [llength $new_trunks] nets made trunk nets by the detours take the double rule: $new_trunks"
 detailed_placement
 
 # Port budgets follow the tree, so the constraints are read again
