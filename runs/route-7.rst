@@ -205,8 +205,9 @@ the nets whose loads were all tree buffers, when this one still fed clock
 gates. Not mended here: the fix is in the tree stage, which no run of this
 record reran.
 
-``runs/routed.png`` and ``runs/clock_tree.png`` are R19's (``make
-routed-image`` and ``make clock-image`` on R19's build).
+``runs/routed.png`` and ``runs/clock_tree.png`` were R19's (``make
+routed-image`` and ``make clock-image`` on R19's build) until R20's
+replaced them (``route-8.rst``).
 
 Hold at the fast corner fell from +0.035 ns to +0.020 ns. R19's worst hold
 path runs from ``g_lane[0].u_lane.u_filter.g_component[0].noise_product_7[28]_reg/Q``

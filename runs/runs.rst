@@ -27,12 +27,16 @@ R13    sign-off               -0.238    -1.11     +0.066     0         0     78,
 R14    sign-off               -0.035    -0.035    +0.034     0         0     78,654   741,066      R13 and useful skew at the repair stage
 R15    sign-off               +0.117    0.00      +0.037     0         0     78,654   741,066      R14 and a 40% slew margin at the repair stage
 R16    sign-off               +0.118    0.00      +0.037     0         1     78,654   741,066      R15 routed database, ECO repairs routed with the other nets held
+R17    sign-off               +0.114    0.00      +0.035     0         0     78,654   741,066      R15 global routes, antenna-repaired nets kept on their old guides
+R19    sign-off               +0.100    0.00      +0.020     0         0     78,654   741,066      R17 repair database, stronger drivers at global route
+R20    sign-off               +0.053    0.00      +0.021     0         0     78,654   741,066      empty build folder, fresh clone of main at 1ad2a91 (trunk rule after the detours)
+R21    sign-off               +0.053    0.00      +0.021     0         0     78,654   741,066      R19 build copy from the tree stage on, same commit, 7 threads
 =====  =====================  ========  ========  =========  ========  ====  =======  ===========  =================================================
 
 R6's figures are the extracted timing of its routed database (flow/eco.tcl's
 report), and its DRC count is the detailed router's. R9's are those of its
 repair stage on the calibrated placement estimate, since its build was lost
-before detailed routing. R10's and R12 to R16's are the sign-off run's, and R11's
+before detailed routing. R10's and R12 to R21's are the sign-off run's, and R11's
 those of its tree stage (R11 was stopped in its first global route). R7's are those of its
 global routes, since it was stopped in detailed routing. R8's are the
 sign-off run's, with parasitics extracted from the final layout.
@@ -79,3 +83,7 @@ Records
   repaired nets kept on their global routes (R17, on R15's global routes),
   and stronger drivers at the global-route stage (R19, on R17's repair
   database); R19 is the README table's run.
+- R20 and R21: ``route-8.rst``, the trunk rule set again after the tree
+  stage's memory detours, and the first run of main from an empty build
+  folder since R12 (R20), with the same commit on a copy of R19's build
+  (R21); R20 is the README table's run.

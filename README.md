@@ -10,58 +10,58 @@ input and the faded samples leave on an AXI4-Stream output. The block is one
 flat level, `chsim`, on sky130hd with six SRAM macros and an 82 MHz core clock,
 built for 15 years of continuous rack operation.
 
-![routed layout of run R19](runs/routed.png)
+![routed layout of run R20](runs/routed.png)
 
 ## Targets and results
 
-The design is not signed off. The latest run is R19, which reran the
-global-route stage and every stage after it on a copy of R17's build, with
-drivers made stronger at global route and the detailed route's antenna
-repair kept on its nets' global routes. Its verdict was SIGNOFF OPEN: 28
-checks pass, and the one check that fails, sdc, fails only in its two
-'tool:' rows. Setup and hold are met in both modes at every corner, and no
-data pin is over the slew limit at any corner. The project's own clock-layer
-check still fails. Only SIGNOFF PASS is signed off. Release 1.1 comes from
-run R12 and release 1.0 from run R10 (both SIGNOFF OPEN). The misses that
-remain are listed below, each with its best figure and cause, and in
-signoff/pending.
+The design is not signed off. The latest run is R20: `make signoff` in a
+fresh clone of main at commit 1ad2a91, from an empty build folder. Its
+verdict was SIGNOFF OPEN: 28 checks pass, and the one check that fails,
+sdc, fails only in its two 'tool:' rows. Setup and hold are met in both
+modes at every corner, no data pin is over the slew limit at any corner,
+and DRC, LVS and antennas are clean. Of the project's own checks, all pass
+but the clock-layer check. Only SIGNOFF PASS is signed off. Release 1.1
+comes from run R12 and release 1.0 from run R10 (both SIGNOFF OPEN). The misses that remain are listed below, each with its
+best figure, its cause and the attempts made, and in signoff/pending.
 
 | target | specification | result | run |
 |---|---|---|---|
-| sustained rate, both paths with 256 taps | at least 310 kS/s | 316.6 kS/s | R19 sign-off, bench `workload` |
-| latency, idle lane, 256 taps | at most 3752 ns | 3531 ns | R19 sign-off, bench `latency` |
-| bench runs on the RTL and both netlists | all pass | all pass | R19 sign-off, bench and gatesim |
-| line and branch coverage | 90% | 99.8% and 99.6% | R19 sign-off, coverage |
-| mutants caught | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 | R19 sign-off, mutants |
-| logic cells (synthesized, buffers and ties aside) | at most 148,000 (planned 74,000) | 73,597 | R19 sign-off, size |
-| die area | at most 3,541,100 um2 (freeze outline) | 3,541,015 um2 (2371.30 x 1493.28 um) | R19 sign-off, goals |
-| setup, slow corner, 82 MHz, extracted | met | met in both modes, worst +0.100 ns (func) | R19 sign-off, slack |
-| hold, slow and fast corners, extracted | met | met in both modes, worst +0.020 ns (fast corner) | R19 sign-off, slack |
-| clock slew at register pins, typical corner | at most 150 ps | met, worst 127 ps | R19 sign-off, clocks |
-| clock slew at every tree pin, every corner and mode | at most 0.40 ns | met, worst 0.341 ns at the slow corner | R19, make clock-slew |
-| clock trunk on met3 and met4 at double width | no exception | 175 of 178 trunk nets with wiring outside the rule | R19, make clock-layers |
-| data slew | at most 0.75 ns | met at every corner, worst 0.681 ns at ss (R15: 27 pins over, worst 1.114 ns) | R19 sign-off, electrical |
-| DRC, LVS, antennas | clean | clean | R19 sign-off |
-| static IR drop per rail | at most 3% | 0.060% (VSS), 0.053% (VDD), an estimate | R19 sign-off, ir |
-| power on the workload, typical corner | (recorded) | 155.1 mW, an estimate (the memories count only as their Liberty states) | R19 sign-off, power |
+| sustained rate, both paths with 256 taps | at least 310 kS/s | 316.6 kS/s | R20 sign-off, bench `workload` |
+| latency, idle lane, 256 taps | at most 3752 ns | 3531 ns | R20 sign-off, bench `latency` |
+| bench runs on the RTL and both netlists | all pass | all pass | R20 sign-off, bench and gatesim |
+| line and branch coverage | 90% | 99.8% and 99.6% | R20 sign-off, coverage |
+| mutants caught | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 | R20 sign-off, mutants |
+| logic cells (synthesized, buffers and ties aside) | at most 148,000 (planned 74,000) | 73,597 | R20 sign-off, size |
+| die area | at most 3,541,100 um2 (freeze outline) | 3,541,015 um2 (2371.30 x 1493.28 um) | R20 sign-off, goals |
+| setup, slow corner, 82 MHz, extracted | met | met in both modes, worst +0.053 ns (func) | R20 sign-off, slack |
+| hold, slow and fast corners, extracted | met | met in both modes, worst +0.021 ns (fast corner) | R20 sign-off, slack |
+| clock slew at register pins, typical corner | at most 150 ps | met, worst 126 ps | R20 sign-off, clocks |
+| clock slew at every tree pin, every corner and mode | at most 0.40 ns | met, worst 0.339 ns at the slow corner | R20, make clock-slew |
+| clock trunk on met3 and met4 at double width | no exception | 175 of 178 trunk nets with wiring outside the rule | R20, make clock-layers |
+| data slew | at most 0.75 ns | met at every corner, worst 0.647 ns at ss (R15: 27 pins over, worst 1.114 ns) | R20 sign-off, electrical |
+| DRC, LVS, antennas | clean | clean | R20 sign-off |
+| static IR drop per rail | at most 3% | 0.060% (VSS), 0.053% (VDD), an estimate | R20 sign-off, ir |
+| power on the workload, typical corner | (recorded) | 155.1 mW, an estimate (the memories count only as their Liberty states) | R20 sign-off, power |
 
-R19 ran in one build folder, which began as a copy of R17's, itself a copy
-of R15's build up to its global-route stage. R15's build began with a copy
-of R12's build up to and including its tree stage, and ran its repair stage
-on commit e560d05. Every stage up to the repair stage has the same inputs
-at R19's commits as where it ran, so the content stamps reran none of them.
-The global-route, detailed-route, ECO, finishing and GDS stages, a first
-sign-off call and the project's own checks ran on commit ec2dba0, on 8
-threads. That first call gave SIGNOFF FAIL only because the pending list
-still held the data-slew row, which then matched no failure. The sign-off
-call of the table (with `--record`, which renewed runs/signoff.csv) ran on
-commit 2d620d9, which differs from ec2dba0 only in the pending list. Every
-figure in the table comes from that one build. Timing figures that pass
-through a memory rest on the memories' typical-only Liberty views, scaled
-by the grade, and are estimates. runs/route-7.rst records R17 and R19,
+R20 ran every stage, from the grade set-up on, on commit 1ad2a91 in an
+empty build folder on 8 threads, and took 3 h 22 min (2 h 41 min to the
+GDS). Its first sign-off call gave the verdict above. The sign-off call of
+the table (with `--record`, which renewed runs/signoff.csv) ran on the same
+commit and the same build, and gave the same verdict and figures, with 27
+checks passing and the record check not applicable, since that call writes
+the record. Every figure in the table comes from that one
+build. Timing figures that pass through a memory rest on the memories'
+typical-only Liberty views, scaled by the grade, and are estimates. R21 ran
+the same commit on a copy of R19's build from the tree stage on, on 7
+threads, and gave the same sign-off figures to the last digit.
+runs/route-8.rst records R20 and R21, runs/route-7.rst R17 and R19,
 runs/route-6.rst R16, runs/route-5.rst R13 to R15, and runs/route-4.rst
 and runs/signoff-r12.rst R12.
 
+R19 (runs/route-7.rst) reran the global-route stage and every stage after
+it on a copy of R17's build, with drivers made stronger at global route
+(flow/upsize.tcl): SIGNOFF OPEN on the sdc 'tool:' rows only, setup
++0.100 ns, hold +0.020 ns, worst data slew 0.681 ns.
 R17 (runs/route-7.rst) ran the detailed-route stage and every stage after it
 on a copy of R15's build up to its global route, at commit 9e85d6c, where
 nets that the antenna repair's global routes detour keep their old guides
@@ -75,42 +75,49 @@ stage's repairs stay off.
 
 What is open, in order of weight:
 
-- Clock trunk layers (the project's own check): in R19, 175 of 178 trunk
-  nets carry wiring outside the rule: low-layer pieces beyond pin access
-  (346 from one pin over 1.6 um, 120 joining pins, 33 away from pins), 10
-  nets with met5, 2 narrow on met3/met4, and one net without the double
-  rule (R15 and R17 also 175). Routed alone on R15's global routes, with no
-  other net in the way (scripts/trunk_route_trial.tcl), the trunk still had
-  175 nets outside the rule (323 pieces from one pin over 1.6 um, 101
-  joining pins): the pieces come from the detailed router's pin access
-  inside each pin's routing cell, not from congestion, and the router has
-  no per-net layer range. The met5 pieces come from the global route's
-  guides; with those moved to met3 the trial had none. The net without the
-  rule, `clkbuf_trunk_34_clk`, was a leaf net when the tree stage set the
-  rule; the stage's detour round the memories then moved its loads behind
-  a new buffer, which left it a trunk net with the default rule. Neither
-  cause has a fix in the flow yet.
+- Clock trunk layers (the project's own check), after three attempts: in
+  R20, 175 of 178 trunk nets carry wiring outside the rule: low-layer
+  pieces beyond pin access (339 from one pin over 1.6 um, 122 joining
+  pins, 24 away from pins) and 10 nets with met5. Every trunk net has the
+  double rule and is at least 0.60 um wide on met3 and met4. The
+  attempts: (1) R10, the trunk with the double rule and the met3/met4
+  layer range from the tree stage on, and met3 and met4 at full capacity
+  at global route: 129 of 132 nets outside; (2) R12, the trunk rebuilt
+  with its last level split to a 120 fF load budget: 168 of 173 (R14: 176
+  of 178, R15: 175 of 178); (3) the trunk routed alone on R15's global
+  routes, ahead of every other net (scripts/trunk_route_trial.tcl,
+  runs/route-6.rst): still 175 nets outside the rule (323 pieces from one
+  pin over 1.6 um, 101 joining pins, 11 away). So the pieces come from the
+  detailed router's pin access inside each pin's routing cell, not from
+  congestion, and the router has no per-net layer
+  range. The met5 pieces come from the global route's guides; with those
+  moved to met3 the trial had none. What limits it is the router.
 - Repair on the routed database stays off. The ECO stage can route with
   every untouched net held as special wiring (flow/hold.tcl,
   flow/eco_route.tcl, one router session per route), but in R16 its
   repairs did not mend R15's slew misses and sign-off found one met1
   spacing error between a rerouted net and a held one, which the router had
   not reported. With the repairs off, the stage only extracts and saves.
-- Hold at the fast corner has +0.020 ns in R19 (R17 +0.035 ns), and the
-  flow's own extraction at the ECO stage read that scan input at -0.008 ns.
+- Hold at the fast corner has +0.021 ns in R20 (R17 +0.035 ns), and the
+  flow's own extraction at the ECO stage read that scan input at -0.007 ns.
   The global-route stage's upsizing (flow/upsize.tcl) does not leave
   registers out: it took the path's launch register from `sdfxtp_1` to
   `sdfxtp_2`, which shortened its clock-to-output on a scan path whose
   capture clock comes 0.445 ns later. A weakness, not mended.
 - The useful skew (flow/skew.tcl) does not keep port registers out of its
-  choice. In R19 the port-register skew of `clk_core` at the slow corner is
-  0.487 ns against sign-off's limit of 0.5 ns (R15: 0.488 ns).
+  choice. In R20 the port-register skew of `clk_core` at the slow corner is
+  0.482 ns against sign-off's limit of 0.5 ns (R19: 0.487 ns).
 - The sign-off command reads the memories' early check derate at the slow
   corner (0.4993) as helping. The memories' hold times are negative, so the
   factor tightens their hold checks, as the grade requires. This is listed
-  as a fault of the command (a "tool:" row), seen again in R12 to R19 under
+  as a fault of the command (a "tool:" row), seen again in R12 to R21 under
   signoff 1.6d, and the grade check stands in.
 
+Closed in R20: the trunk net without the double rule. The tree stage set
+the rule before its detour round the memories, and one detour left
+`clkbuf_trunk_34_clk` driving only the new buffer, a trunk net with the
+default rule; the stage now sets the rule again after the detours
+(commit 1ad2a91).
 Closed in R19: data slew. R15's 27 pins over the limit sat on four nets
 that the global route inside the detailed route's antenna repair led round
 on met1 and met2; such nets now keep their own global routes with guides
@@ -137,7 +144,8 @@ commit whose inputs for that stage are those of commit 3441364, on which its
 tree, routing, ECO and finishing stages and the first sign-off call ran. The
 commits between 3441364 and release 1.1 carry R12's records, this README,
 the hand-off notes and the pending list, and change no input of the build. It is not signed off: R12's
-sign-off verdict was SIGNOFF OPEN, with the misses above. It contains the RTL
+sign-off verdict was SIGNOFF OPEN, with setup, data slew and clock-layer misses
+(runs/route-4.rst). It contains the RTL
 frozen at f1a0a6f with the registered phase select of commit 7391be1, and the
 hand-off set below, which `make handoff RUN=R12` collects from R12's build
 with a manifest of checksums.
@@ -229,16 +237,16 @@ floorplan and scan check and the scan shift simulation on it, and the
 four-state reset simulation on the RTL and the synthesized netlist. CI
 places lightly, in build/ci, with global placement that has no timing weights
 and legal placement without electrical or setup repair, because none of its
-checks judges slew or slack. A clean run of .ci/run took 15 minutes on 4
-threads beside a sign-off run (commit 049030f). `make place` builds the
+checks judges slew or slack. A clean run of .ci/run took 9.5 minutes on 4
+threads beside a sign-off run (commit 1ad2a91). `make place` builds the
 full flow through legal placement in build/chsim.
 
     make signoff
 
-builds the flow to GDS from whatever is missing (about three and a half
-hours on 8 threads from an empty build folder in R12: global placement 52
-minutes beside a CI run, detailed routing with its antenna rounds 78, the
-sign-off command 32 and the project's own checks about 20), then runs the full sign-off command and
+builds the flow to GDS from whatever is missing (3 h 22 min on 8 threads
+from an empty build folder in R20: global placement 53 minutes, detailed
+routing with its antenna rounds 85, the sign-off command 28 and the
+project's own checks 14), then runs the full sign-off command and
 the project's own checks on the final layout: the grade check of the derates
 and limits that the sign-off run read, the clock slew at every pin of the
 clock tree in both modes at the slow, typical and fast corners (fails over
