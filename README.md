@@ -20,8 +20,9 @@ verdict was SIGNOFF OPEN: 28 checks pass, and the one check that fails,
 sdc, fails only in its two 'tool:' rows. Setup and hold are met in both
 modes at every corner, no data pin is over the slew limit at any corner,
 and DRC, LVS and antennas are clean. Of the project's own checks, all pass
-but the clock-layer check. Only SIGNOFF PASS is signed off. Release 1.1
-comes from run R12 and release 1.0 from run R10 (both SIGNOFF OPEN). The misses that remain are listed below, each with its
+but the clock-layer check. Only SIGNOFF PASS is signed off. Release 1.2
+comes from run R20, release 1.1 from run R12 and release 1.0 from run R10
+(all SIGNOFF OPEN). The misses that remain are listed below, each with its
 best figure, its cause and the attempts made, and in signoff/pending.
 
 | target | specification | result | run |
@@ -138,6 +139,17 @@ clock pins that the tree builder leaves without a net.
 
 ## Releases
 
+Release 1.2 is the commit whose message begins "Release 1.2 hand-off", with
+the layout, netlist and views of run R20. Every stage of R20 ran on commit
+1ad2a91 from an empty build folder; the commits between 1ad2a91 and release
+1.2 carry R20's records, this README, the hand-off notes and the pending
+list, and change no input of the build. It is not signed off: R20's
+sign-off verdict was SIGNOFF OPEN, with the sdc check open on its 'tool:'
+rows, and of the project's own checks the clock-layer check fails, as
+listed above. It contains the
+same RTL as release 1.1, and `make handoff RUN=R20` collects the hand-off
+set below from R20's build with a manifest of checksums.
+
 Release 1.1 is the commit whose message begins "Release 1.1 hand-off", with
 the layout, netlist and views of run R12. Each of R12's stages ran on a
 commit whose inputs for that stage are those of commit 3441364, on which its
@@ -154,8 +166,8 @@ Release 1.0 is commit f858fcb, with the layout, netlist and views of run R10
 (SIGNOFF OPEN; runs/signoff-r10.rst lists its misses). Its build inputs are
 those of commit 874d28a.
 
-The sign-off command's release run (`--release`) was made for neither, since
-it needs SIGNOFF PASS.
+The sign-off command's release run (`--release`) was made for none of them,
+since it needs SIGNOFF PASS.
 
 ## Hand-off
 
@@ -168,7 +180,7 @@ installed kit, the pin order, the clock-layer report, the run table, this
 README and the hand-off notes (doc/handoff.rst). To rebuild it:
 
     make signoff
-    make handoff RUN=R12
+    make handoff RUN=R20
 
 `make handoff` rebuilds nothing. It checks that every item is present and
 comes from the same build as the sign-off report, and writes
