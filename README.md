@@ -63,6 +63,7 @@ R19 (runs/route-7.rst) reran the global-route stage and every stage after
 it on a copy of R17's build, with drivers made stronger at global route
 (flow/upsize.tcl): SIGNOFF OPEN on the sdc 'tool:' rows only, setup
 +0.100 ns, hold +0.020 ns, worst data slew 0.681 ns.
+
 R17 (runs/route-7.rst) ran the detailed-route stage and every stage after it
 on a copy of R15's build up to its global route, at commit 9e85d6c, where
 nets that the antenna repair's global routes detour keep their old guides
@@ -250,7 +251,8 @@ four-state reset simulation on the RTL and the synthesized netlist. CI
 places lightly, in build/ci, with global placement that has no timing weights
 and legal placement without electrical or setup repair, because none of its
 checks judges slew or slack. A clean run of .ci/run took 9.5 minutes on 4
-threads beside a sign-off run (commit 1ad2a91). `make place` builds the
+threads beside a sign-off run (commit 1ad2a91) and 7.5 minutes on an
+otherwise idle machine (commit eb4fde0). `make place` builds the
 full flow through legal placement in build/chsim.
 
     make signoff
