@@ -90,9 +90,12 @@ module chsim #(
   // Configuration decoder
   logic [LANES-1:0]  lane_commit_busy;
   logic [LANES-1:0]  lane_reject;
-  logic [LANES-1:0]  cfg_write;
-  logic [5:0]        cfg_addr;
-  logic [31:0]       cfg_wdata;
+  logic [LANES-1:0]  cfg_write_even;
+  logic [LANES-1:0]  cfg_write_odd;
+  logic [4:0]        cfg_even_pair;
+  logic [4:0]        cfg_odd_pair;
+  logic [31:0]       cfg_even_data;
+  logic [31:0]       cfg_odd_data;
   logic              status_valid;
   logic [31:0]       status_data;
   logic              status_ready;
@@ -113,9 +116,12 @@ module chsim #(
     .hold_marked      (hold_marked),
     .lane_commit_busy (lane_commit_busy),
     .lane_reject      (lane_reject),
-    .cfg_write        (cfg_write),
-    .cfg_addr         (cfg_addr),
-    .cfg_wdata        (cfg_wdata),
+    .cfg_write_even   (cfg_write_even),
+    .cfg_write_odd    (cfg_write_odd),
+    .cfg_even_pair    (cfg_even_pair),
+    .cfg_odd_pair     (cfg_odd_pair),
+    .cfg_even_data    (cfg_even_data),
+    .cfg_odd_data     (cfg_odd_data),
     .status_valid     (status_valid),
     .status_data      (status_data),
     .status_ready     (status_ready)
@@ -130,21 +136,24 @@ module chsim #(
     chsim_lane #(
       .LANE_INDEX (lane)
     ) u_lane (
-      .clk           (clk_core),
-      .rst           (core_rst),
-      .scan_en       (scan_en),
-      .sample_valid  (sample_valid[lane]),
-      .sample_data   (sample_data[lane]),
-      .sample_commit (sample_commit[lane]),
-      .sample_ready  (sample_ready[lane]),
-      .cfg_write     (cfg_write[lane]),
-      .cfg_addr      (cfg_addr),
-      .cfg_wdata     (cfg_wdata),
-      .commit_busy   (lane_commit_busy[lane]),
-      .reject        (lane_reject[lane]),
-      .result_valid  (result_valid[lane]),
-      .result_data   (result_data[lane]),
-      .result_ready  (result_ready[lane])
+      .clk            (clk_core),
+      .rst            (core_rst),
+      .scan_en        (scan_en),
+      .sample_valid   (sample_valid[lane]),
+      .sample_data    (sample_data[lane]),
+      .sample_commit  (sample_commit[lane]),
+      .sample_ready   (sample_ready[lane]),
+      .cfg_write_even (cfg_write_even[lane]),
+      .cfg_write_odd  (cfg_write_odd[lane]),
+      .cfg_even_pair  (cfg_even_pair),
+      .cfg_odd_pair   (cfg_odd_pair),
+      .cfg_even_data  (cfg_even_data),
+      .cfg_odd_data   (cfg_odd_data),
+      .commit_busy    (lane_commit_busy[lane]),
+      .reject         (lane_reject[lane]),
+      .result_valid   (result_valid[lane]),
+      .result_data    (result_data[lane]),
+      .result_ready   (result_ready[lane])
     );
   end
 

@@ -1,9 +1,11 @@
 // Configuration decoder: checks each packet header, collects the data words of
 // a write into the packet buffer and, once the packet is complete, copies them
-// over the write bus into the path's shadow registers and marks the path. The
-// dispatcher is stalled from the cycle after a packet's last word until the
-// mark is set, so the first later sample of the path carries the commit. A
-// status request waits for earlier commits and then offers the counters.
+// two a cycle over the write bus into the path's shadow registers and marks
+// the path. The bus has an even and an odd word slot, and two consecutive
+// addresses always fill one of each. The dispatcher is stalled from the cycle
+// after a packet's last word until the mark is set, so the first later sample
+// of the path carries the commit. A status request waits for earlier commits
+// and then offers the counters.
 module chsim_cfg_decoder #(
   parameter int LANES = 2
 ) (
@@ -20,9 +22,12 @@ module chsim_cfg_decoder #(
   input  logic [LANES-1:0] hold_marked,
   input  logic [LANES-1:0] lane_commit_busy,
   input  logic [LANES-1:0] lane_reject,
-  output logic [LANES-1:0] cfg_write,
-  output logic [5:0]       cfg_addr,
-  output logic [31:0]      cfg_wdata,
+  output logic [LANES-1:0] cfg_write_even,
+  output logic [LANES-1:0] cfg_write_odd,
+  output logic [4:0]       cfg_even_pair,
+  output logic [4:0]       cfg_odd_pair,
+  output logic [31:0]      cfg_even_data,
+  output logic [31:0]      cfg_odd_data,
   output logic             status_valid,
   output logic [31:0]      status_data,
   input  logic             status_ready
@@ -88,9 +93,14 @@ module chsim_cfg_decoder #(
   logic [3:0]             word_index;
   logic [15:0][31:0]      buffer;
   logic                   broken_event;
-  logic [LANES-1:0]       write_q;
-  logic [5:0]             address_q;
-  logic [31:0]            wdata_q;
+  logic [LANES-1:0]       write_even_q;
+  logic [LANES-1:0]       write_odd_q;
+  logic [4:0]             even_pair_q;
+  logic [4:0]             odd_pair_q;
+  logic [31:0]            even_data_q;
+  logic [31:0]            odd_data_q;
+  logic                   copy_last;
+  logic                   second_valid;
   logic [LANES-1:0]       mark_q;
   logic [31:0]            status_q;
   logic [7:0]             broken_count;
@@ -145,8 +155,8 @@ module chsim_cfg_decoder #(
         end
 
         COPY: begin
-          word_index <= word_index + 4'd1;
-          if (word_index == last_index) begin
+          word_index <= word_index + 4'd2;
+          if (copy_last) begin
             state <= COPY_END;
           end
         end
@@ -211,15 +221,33 @@ module chsim_cfg_decoder #(
   end
 
   // Write bus
-  // The bus and the mark are registered, so the last word and the mark appear
-  // in COPY_END, which still stalls the dispatcher.
+  // The bus and the mark are registered, so the last words and the mark appear
+  // in COPY_END, which still stalls the dispatcher. The copy moves words i and
+  // i+1 of the packet in one cycle, and the header address's low bit decides
+  // which of them is the even word.
+  logic        odd_start;
+  logic [5:0]  first_address;
+  logic [5:0]  second_address;
+  logic [31:0] first_data;
+  logic [31:0] second_data;
+
+  assign copy_last      = (word_index | 4'd1) >= last_index;
+  assign second_valid   = (word_index | 4'd1) <= last_index;
+  assign odd_start      = header_address[0];
+  assign first_address  = header_address[5:0] + 6'(word_index);
+  assign second_address = first_address + 6'd1;
+  assign first_data     = buffer[word_index];
+  assign second_data    = buffer[word_index | 4'd1];
+
   always_ff @(posedge clk) begin
     if (rst) begin
-      write_q <= '0;
-      mark_q  <= '0;
+      write_even_q <= '0;
+      write_odd_q  <= '0;
+      mark_q       <= '0;
     end else begin
-      write_q <= (state == COPY) ? path_select : '0;
-      mark_q  <= (state == COPY && word_index == last_index) ? path_select : '0;
+      write_even_q <= (state == COPY && (!odd_start || second_valid)) ? path_select : '0;
+      write_odd_q  <= (state == COPY && (odd_start || second_valid)) ? path_select : '0;
+      mark_q       <= (state == COPY && copy_last) ? path_select : '0;
     end
   end
 
@@ -233,14 +261,19 @@ module chsim_cfg_decoder #(
   );
 
   always_ff @(posedge copy_clk) begin
-    address_q <= header_address[5:0] + 6'(word_index);
-    wdata_q   <= buffer[word_index];
+    even_pair_q <= odd_start ? second_address[5:1] : first_address[5:1];
+    odd_pair_q  <= odd_start ? first_address[5:1] : second_address[5:1];
+    even_data_q <= odd_start ? second_data : first_data;
+    odd_data_q  <= odd_start ? first_data : second_data;
   end
 
-  assign cfg_write = write_q;
-  assign cfg_addr  = address_q;
-  assign cfg_wdata = wdata_q;
-  assign mark_set  = mark_q;
+  assign cfg_write_even = write_even_q;
+  assign cfg_write_odd  = write_odd_q;
+  assign cfg_even_pair  = even_pair_q;
+  assign cfg_odd_pair   = odd_pair_q;
+  assign cfg_even_data  = even_data_q;
+  assign cfg_odd_data   = odd_data_q;
+  assign mark_set       = mark_q;
 
   // Handshakes
   assign cfg_ready = (state == IDLE) || (state == COLLECT) || (state == DROP);

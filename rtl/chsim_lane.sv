@@ -1,10 +1,12 @@
 // One lane: the configuration of one path, its history and filter-state
 // memories and the tap datapath. A sample is accepted when the sequencer is
 // free and its sum has a place in the result queue, and a marked sample first
-// commits the shadow configuration once the pipeline has drained. The sweep
-// starts the next cycle, and the sample is written into history by its first
-// tap, just ahead of the first history read, so the previous sample's reads
-// are all done by then.
+// commits the shadow configuration. The sweep starts the next cycle, while the
+// previous sample's last taps may still be in the pipeline, so each group of
+// active words changes only as the committing sample's first tap reaches the
+// stage that reads it. The sample is written into history by its first tap,
+// just ahead of the first history read, so the previous sample's reads are all
+// done by then.
 module chsim_lane #(
   parameter int LANE_INDEX = 0
 ) (
@@ -15,9 +17,12 @@ module chsim_lane #(
   input  logic [31:0] sample_data,
   input  logic        sample_commit,
   output logic        sample_ready,
-  input  logic        cfg_write,
-  input  logic [5:0]  cfg_addr,
-  input  logic [31:0] cfg_wdata,
+  input  logic        cfg_write_even,
+  input  logic        cfg_write_odd,
+  input  logic [4:0]  cfg_even_pair,
+  input  logic [4:0]  cfg_odd_pair,
+  input  logic [31:0] cfg_even_data,
+  input  logic [31:0] cfg_odd_data,
   output logic        commit_busy,
   output logic        reject,
   output logic        result_valid,
@@ -68,6 +73,14 @@ module chsim_lane #(
   // Reset writes zeros into every shadow word, and the active words copy them
   // during reset and in the cycle after it (settle), which saves a reset gate
   // on each bit. The decoder sees commit_busy during settle and cannot write.
+  //
+  // Words that the sequencer front reads (1, 5 and 6 of each mode) are copied
+  // at the commit. The profile step, the filter coefficients and the
+  // breakpoints, read in stages 3 and 4, are copied as the committing sample's
+  // first tap leaves stage 2, and the delays, read in stage 9, as it leaves
+  // stage 8. The earlier sample's taps are at least three stages ahead by
+  // then. The flags and commit_busy hold until the last copy, so the shadow
+  // cannot change in between.
   localparam int WORD_BITS [8] = '{18, 13, 18, 18, 18, 32, 32, 16};
 
   function automatic logic [31:0] stored_bits(input int word, input logic [31:0] data);
@@ -86,35 +99,72 @@ module chsim_lane #(
   logic                  settle;
   logic                  adopt;
   logic                  apply;
+  logic                  copying;
+  logic                  first_tap_stage2;
+  logic                  first_tap_stage8;
+  logic                  copy_stage3;
+  logic                  copy_stage9;
+  logic                  cfg_write;
   logic [47:0]           word_write;
   logic [47:0]           word_written;
-  logic [31:0]           word_data;
+  logic [31:0]           even_data;
+  logic [31:0]           odd_data;
   logic [47:0][31:0]     active_word;
   logic [3:0][1:0][31:0] pending_word;
 
-  assign word_data = rst ? 32'd0 : cfg_wdata;
+  assign even_data   = rst ? 32'd0 : cfg_even_data;
+  assign odd_data    = rst ? 32'd0 : cfg_odd_data;
+  assign cfg_write   = cfg_write_even | cfg_write_odd;
+  assign copy_stage3 = copying & first_tap_stage2;
+  assign copy_stage9 = copying & first_tap_stage8;
 
   always_ff @(posedge clk) begin
     settle <= rst;
   end
 
   always_ff @(posedge clk) begin
-    if (rst || apply) begin
+    if (rst || reject || copy_stage9) begin
       word_written <= '0;
     end else begin
       word_written <= word_written | word_write;
     end
   end
 
+  always_ff @(posedge clk) begin
+    if (rst || copy_stage9) begin
+      copying <= 1'b0;
+    end else if (adopt) begin
+      copying <= 1'b1;
+    end
+  end
+
   for (genvar w = 0; w < 48; w++) begin : g_word
     localparam int BITS = w < 32 ? WORD_BITS[w % 8] : 32;
+    localparam bit FRONT = w < 32 && (w % 8 == 1 || w % 8 == 5 || w % 8 == 6);
+    localparam bit LATE = w < 32 && w % 8 == 0;
 
     logic            shadow_clk;
     logic            active_clk;
+    logic            copy;
+    logic [31:0]     word_data;
     logic [BITS-1:0] shadow;
     logic [BITS-1:0] active;
 
-    assign word_write[w] = cfg_write & (cfg_addr == 6'(w));
+    if (w % 2 == 0) begin : g_even
+      assign word_write[w] = cfg_write_even & (cfg_even_pair == 5'(w / 2));
+      assign word_data     = even_data;
+    end else begin : g_odd
+      assign word_write[w] = cfg_write_odd & (cfg_odd_pair == 5'(w / 2));
+      assign word_data     = odd_data;
+    end
+
+    if (FRONT) begin : g_front
+      assign copy = adopt;
+    end else if (LATE) begin : g_late
+      assign copy = copy_stage9;
+    end else begin : g_stage3
+      assign copy = copy_stage3;
+    end
 
     chsim_clock_gate u_shadow_gate (
       .clk         (clk),
@@ -125,7 +175,7 @@ module chsim_lane #(
 
     chsim_clock_gate u_active_gate (
       .clk         (clk),
-      .enable      (rst | settle | (adopt & word_written[w])),
+      .enable      (rst | settle | (copy & word_written[w])),
       .test_enable (scan_en),
       .gated_clk   (active_clk)
     );
@@ -252,11 +302,11 @@ module chsim_lane #(
     product_first   <= load_first;
   end
 
-  // Commit, once the earlier samples' taps have left the pipeline
+  // Commit, once the sweep has ended and the phases have been stepped
   logic check_bad;
 
   assign check_bad = check_fail | (check_total > 11'd256);
-  assign apply     = commit_pending & check_done & ~busy & ~in_flight;
+  assign apply     = commit_pending & check_done & ~busy & phases_settled;
   assign adopt     = apply & ~check_bad;
   assign reject    = apply & check_bad;
 
@@ -270,7 +320,7 @@ module chsim_lane #(
     end
   end
 
-  assign commit_busy = commit_pending | settle;
+  assign commit_busy = commit_pending | settle | copying;
 
   // Per-mode filter controls, stepped at the end of every sweep
   logic [3:0]       mode_init;
@@ -361,6 +411,8 @@ module chsim_lane #(
     .busy                  (busy),
     .sweep_end             (sweep_end),
     .in_flight             (in_flight),
+    .first_tap_stage2      (first_tap_stage2),
+    .first_tap_stage8      (first_tap_stage8),
     .tap_count             (tap_count),
     .first_delay           (first_delay),
     .delay_step            (delay_step),
@@ -634,6 +686,7 @@ module chsim_lane #(
     if (checked && !rst) begin
       a_result_room: assert (!sum_valid || result_count != 3'd4);
       a_start_idle: assert (!start || !busy);
+      a_copy_alone: assert (!(copying && (cfg_write || apply)));
     end
   end
 

@@ -2,8 +2,8 @@
 // order of k, mode 0 first, one per cycle, accumulates each tap's phase, and
 // pads the sweep to 16 cycles. Every tap then travels down a control pipeline
 // that hands each datapath unit its controls in the stage where the unit uses
-// them, so the per-mode registers and phases can move on to the next sample
-// while the last taps are in flight. The state address, profile position and
+// them, so the per-mode registers, phases and configuration can move on to the
+// next sample while the last taps are in flight. The state address, profile position and
 // history addresses are counted in the stages that use them instead of being
 // carried from the front.
 module chsim_tap_seq (
@@ -15,6 +15,8 @@ module chsim_tap_seq (
   output logic             busy,
   output logic             sweep_end,
   output logic             in_flight,
+  output logic             first_tap_stage2,
+  output logic             first_tap_stage8,
   // Active configuration
   input  logic [3:0][8:0]  tap_count,
   input  logic [3:0][8:0]  first_delay,
@@ -207,6 +209,10 @@ module chsim_tap_seq (
   end
 
   assign in_flight = tap_valid | (|valid);
+
+  // A sample's first tap in stages 2 and 8, ahead of the configuration reads
+  assign first_tap_stage2 = valid[2] & first[2];
+  assign first_tap_stage8 = valid[8] & first[8];
 
   // Stage 3: state address k
   logic [7:0] tap_index;
