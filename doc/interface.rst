@@ -12,25 +12,25 @@ Ports
 
 Every pin is on the south edge, in the order of this table from west to east.
 
-==================  ===  =====  ============  ==================  ==================================
-port                dir  width  clock         budget (func)       function
-==================  ===  =====  ============  ==================  ==================================
-``scan_in``         in   8      shift clocks  20 ns in shift      scan chain inputs
-``scan_en``         in   1      shift clocks  held 0 in func      scan shift enable
-``s_axis_tdata``    in   32     clk_stream    input 12.5 ns       sample or configuration word
-``s_axis_tdest``    in   2      clk_stream    input 12.5 ns       path of a sample
-``s_axis_tuser``    in   1      clk_stream    input 12.5 ns       high for a configuration word
-``s_axis_tvalid``   in   1      clk_stream    input 12.5 ns       word offered
-``s_axis_tready``   out  1      clk_stream    output 14.0 ns      word taken
-``rst_n``           in   1      clk_core      input 6.1 ns        reset, active low
-``clk_stream``      in   1                                        stream clock, 32 MHz
-``clk_core``        in   1                                        core clock, 82 MHz
-``m_axis_tready``   in   1      clk_stream    input 12.5 ns       word taken
-``m_axis_tvalid``   out  1      clk_stream    output 14.0 ns      word offered
-``m_axis_tid``      out  2      clk_stream    output 14.0 ns      path, or 3 for a status word
-``m_axis_tdata``    out  32     clk_stream    output 14.0 ns      faded sample or status word
-``scan_out``        out  8      shift clocks  20 ns in shift      scan chain outputs
-==================  ===  =====  ============  ==================  ==================================
+==================  ===  =====  ============  ==========================  ==================================
+port                dir  width  clock         budget (func)               function
+==================  ===  =====  ============  ==========================  ==================================
+``scan_in``         in   8      shift clocks  4.878 ns, chain 7 12.5 ns   scan chain inputs
+``scan_en``         in   1      shift clocks  held 0 in func              scan shift enable
+``s_axis_tdata``    in   32     clk_stream    input 12.5 ns               sample or configuration word
+``s_axis_tdest``    in   2      clk_stream    input 12.5 ns               path of a sample
+``s_axis_tuser``    in   1      clk_stream    input 12.5 ns               high for a configuration word
+``s_axis_tvalid``   in   1      clk_stream    input 12.5 ns               word offered
+``s_axis_tready``   out  1      clk_stream    output 14.0 ns              word taken
+``rst_n``           in   1      clk_core      input 6.1 ns                reset, active low
+``clk_stream``      in   1                                                stream clock, 32 MHz
+``clk_core``        in   1                                                core clock, 82 MHz
+``m_axis_tready``   in   1      clk_stream    input 12.5 ns               word taken
+``m_axis_tvalid``   out  1      clk_stream    output 14.0 ns              word offered
+``m_axis_tid``      out  2      clk_stream    output 14.0 ns              path, or 3 for a status word
+``m_axis_tdata``    out  32     clk_stream    output 14.0 ns              faded sample or status word
+``scan_out``        out  8      shift clocks  4.878 ns, chain 7 12.5 ns   scan chain outputs
+==================  ===  =====  ============  ==========================  ==================================
 
 A word moves on a rising edge of ``clk_stream`` at which valid and ready are both
 high. Ready may depend on nothing but the block's own state. Once chsim raises
@@ -102,9 +102,10 @@ up to 3 stream edges later             ``s_axis_tready`` and ``m_axis_tvalid``
 while ``rst_n`` is low                 ``s_axis_tready`` and ``m_axis_tvalid``
                                        low
 ``rst_n`` rises                        still low for 2 or 3 stream edges
-after that                             ``s_axis_tready`` high; the input FIFO
-                                       takes up to 16 words while the lanes
-                                       clear their memories (512 core cycles)
+after that                             ``s_axis_tready`` high, also while the
+                                       lanes clear their memories (512 core
+                                       cycles), as the specification's Clocks
+                                       and reset section describes
 =====================================  =========================================
 
 After reset every register is zero, so no path has active taps and every sample
@@ -116,8 +117,9 @@ Scan
 ----
 
 With ``scan_en`` high, both clocks shift eight chains from ``scan_in`` to
-``scan_out`` at up to 20 MHz. Chain 7 holds the stream-domain flops and chains 0
-to 6 the core-domain flops. The shift leaves the functional state undefined, so
+``scan_out`` at up to 20 MHz, with a budget of 20 ns on ``scan_in`` and
+``scan_out``. Chain 7 holds the stream-domain flops and chains 0 to 6 the
+core-domain flops. The shift leaves the functional state undefined, so
 a reset must follow. In functional mode ``scan_out`` shows the last flop of
 each chain and carries no meaning, and it may be unknown until that flop is
 first written.

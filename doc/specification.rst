@@ -102,7 +102,8 @@ lane    seed (hexadecimal, bit 0 rightmost)
 
 The seed must not repeat within the register. A seed with a 32-bit period keeps
 that period in the sequence for millions of bits, and its first 16,000 noise
-words come out 4% low in rms. With the seeds above they are within 0.5%.
+words come out 4% low in rms. With the seeds above they are within 0.6% in
+each component.
 
 The generator advances once for every tap that a sweep issues, whatever the
 mode's update state, and never on a padding or idle cycle. The t-th issued tap
@@ -156,8 +157,10 @@ transient of several times its rms for seconds.
 Choosing the coefficients
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The filter has a double real pole at r = 1 - e. For a Doppler spread fD at a
-sample rate fs, the host chooses R(m) so that
+The filter has a double real pole at r = 1 - e. Here fD is the rms (one-sigma)
+width of a tap's Doppler spectrum, so the two-sigma frequency spread of ITU-R
+F.1487 is 2 fD. For a Doppler spread fD at a sample rate fs, the host chooses
+R(m) so that
 
     e = 5.7 * fD * 2^R / fs
 
@@ -323,7 +326,8 @@ brings back older values.
 A commit that passes sets the init flag of mode m (and clears c(m)) when a
 packet since the last commit has written one of the words 8m+0 to 8m+4, or the
 tap count of a lower mode, since that moves the state addresses of mode m. A
-failed commit sets no init flag. Phases continue through every commit.
+write counts whether or not it changes the value, and every write of word 8j+1
+counts as a write of n(j). A failed commit sets no init flag. Phases continue through every commit.
 
 Status request
 ~~~~~~~~~~~~~~
@@ -440,7 +444,8 @@ The minimum reset is 16 core cycles at the nominal clocks: three stream cycles
 for the reset to reach the stream domain (94 ns, 8 core cycles), three core
 cycles to come back, one cycle in reset, and margin. A shorter reset gives
 undefined results. After reset the lanes clear their memories for 512 core
-cycles, during which the input accepts up to 16 words.
+cycles. During the clear ``s_axis_tready`` stays high while the input FIFO (16
+words) has room, and samples move on into the lanes' holding registers.
 
 Scan
 ----
