@@ -302,7 +302,7 @@ Buffering and commit
 
 The decoder collects a whole packet before anything changes. Once its last word
 has arrived and the header is valid, the decoder copies the data words into the
-path's shadow registers, one per core cycle, and marks the path. The first
+path's shadow registers, two per core cycle, and marks the path. The first
 sample of that path that follows the packet in the input stream carries a commit
 mark, and the lane commits the shadow at that sample's boundary. The outcome
 therefore follows the input order and never the timing. Packets with no sample
@@ -314,11 +314,18 @@ the input stops, so no later sample can reach its lane before the copy ends. In
 the sequence packet P1, sample S1, packet P2, sample S2 for one path, S1 uses P1
 alone and S2 uses P1 with P2 on top.
 
-At a commit the lane waits until the previous samples' taps have left the
-pipeline, so no output mixes two configurations. It then checks the shadow:
-every mode with n(m) > 0 must have R(m) between 4 and 13 and a last delay
-d0 + (n-1)*ds of at most 511, and the counts must add up to at most 256. A
-shadow that passes becomes the active configuration. One that fails is replaced
+A commit does not wait for the previous sample's taps to leave the pipeline.
+The lane copies the active words in three groups, each as the committing
+sample's first tap reaches the stage that reads it. Words 8m+1, 8m+5 and 8m+6
+change at the commit, the profile steps, filter coefficients and breakpoints as
+the first tap reaches the filter, and the delays (word 8m+0) as it reaches the
+history read. The previous sample's taps have passed those stages by then, so
+every tap reads its own sample's configuration and no output mixes two
+configurations.
+
+The commit checks the shadow: every mode with n(m) > 0 must have R(m) between 4
+and 13 and a last delay d0 + (n-1)*ds of at most 511, and the counts must add
+up to at most 256. A shadow that passes becomes the active configuration. One that fails is replaced
 by the active one and counted. Either way the shadow equals the active
 configuration after the commit, so a packet that changes a few words never
 brings back older values.
@@ -373,13 +380,16 @@ if marked, per-mode controls) in at most 8 cycles, then the sweep of N taps. The
 sample itself is written to history by its first tap, a few stages ahead of that
 tap's history read. Writing it at the boundary would be too early, because the
 previous sample's last tap (delay 511) may still have to read the same address.
-The commit check runs again after every shadow write, one mode per cycle, so a
-commit at an idle lane costs no extra cycles. A sweep lasts at least 16 cycles, padded with idle cycles when few
-taps are active, so that a tap's state write-back always lands before the next
-sample reads the same address. The next sample's boundary may start while the
-previous sample's last taps are still in the pipeline. Every control that a tap
-needs (its mode, init and update flags, the newer-memory bit and c(m)) travels
-with the tap down the pipeline.
+The commit check runs again after every shadow write, one mode per cycle, and
+has its result seven cycles after the last write. A commit at a busy lane
+therefore stays within the 8 boundary cycles, and one directly behind its packet
+at an idle lane also waits for the copy and the check. A sweep lasts at least 16
+cycles, padded with idle cycles when few taps are active, so that a tap's state
+write-back always lands before the next sample reads the same address. The next
+sample's boundary may start while the previous sample's last taps are still in
+the pipeline. Every control that a tap needs (its mode, init and update flags,
+the newer-memory bit and c(m)) travels with the tap down the pipeline, and a
+commit reaches each stage with the first tap of its sample.
 
 State and history memories are read on port 1 and written on port 0. A read's
 data appears after the falling edge of the clock, so it is captured in
