@@ -61,7 +61,8 @@
       "+test=backpressure",
       "+test=reset",
       "+test=reset_sweep",
-      "+test=random_start +verilator+rand+reset+2 +verilator+seed+1"
+      "+test=random_start +verilator+rand+reset+2 +verilator+seed+1",
+      "+test=commit"
     ]
   },
   "spec": "doc/specification.rst",

@@ -16,7 +16,7 @@ R1    serious   One update rate per lane cannot serve a 0.1 Hz      Update expon
                 mode (rounding noise at R = 9) and a 10 Hz mode     counter, update flag and newer-memory bit.      e = 0.007 and 0.2); bench run
                 (nearly white at R = 12) on one path.               Host keeps e = 5.7 fD 2^R / fs in 0.007..0.2.   ``doppler``
 R2    serious   Per-sample controls switch while the previous       Update, init, newer bit and counter travel      bench runs ``boundary``, ``config_order``
-                sample's last taps are in flight, so late taps      with each tap; the update gate is the OR of     and ``commit_rate``
+                sample's last taps are in flight, so late taps      with each tap; the update gate is the OR of     and ``commit``
                 are frozen or take the new profile.                 flags in flight; a commit reaches each stage
                                                                     with its sample's first tap.
 R3    serious   Core-side FIFO pointers reset while the stream      Core domain enters reset only once the stream   bench runs ``reset`` and
@@ -90,7 +90,7 @@ D4    serious   Writing a sample to history at the boundary         The sample i
                 overwrites the slot that the previous sample's      just ahead of that tap's read.                  ``workload``
                 delay-511 tap has still to read.
 D5    serious   A serial commit check after the drain put a         The check runs after every shadow write, one    bench runs ``latency`` (commit samples
-                commit sample at 4000 ns, after the 3752 ns limit.  mode per cycle, and is ready seven cycles       included) and ``commit_latency``
+                commit sample at 4000 ns, after the 3752 ns limit.  mode per cycle, and is ready seven cycles       included) and ``commit``
                                                                     after the last write.
 D6    minor     ``m_axis_tid`` was unknown from reset until the     Its flops take the stream reset.                ``make xprop-check``
                 first output word.

@@ -504,4 +504,9 @@ total                                              292 core plus 3 stream cycles
 =================================================  ============================
 
 The latency run of the testbench measures it (``FIGURE latency_ns``) and the
-workload run measures the sustained rate (``FIGURE path_rate_ksps``).
+workload run measures the sustained rate (``FIGURE path_rate_ksps``). The
+commit run measures both again, with a one-word packet ahead of every sample
+for the rate and with each sample directly behind a packet of its path (up to
+16 words) at an idle lane for the latency. A run fails when a path's rate is
+below 310 kS/s, when one output follows the last by more than 264 core cycles
+plus two stream cycles, or when a latency exceeds the bound.

@@ -10,6 +10,12 @@ module chsim_tb;
   localparam int MAX_ERRORS = 20;
   localparam real PROGRESS_LIMIT_NS = 150000.0;
 
+  // Throughput and latency bounds
+  localparam int SAMPLE_CYCLES = 264;
+  localparam real MIN_RATE_KSPS = 310.0;
+  localparam int LATENCY_CORE_CYCLES = 300;
+  localparam int LATENCY_STREAM_CYCLES = 3;
+
   // Stimulus changes this long after a clock edge, which keeps it clear of
   // the edge that samples it
   localparam real SKEW = 1.0;
@@ -141,6 +147,8 @@ module chsim_tb;
   logic [1:0] ready_mode = 2'd0;
   logic measure_rate = 1'b0;
   logic measure_latency = 1'b0;
+  logic rate_measured = 1'b0;
+  logic latency_measured = 1'b0;
 
   // Reset state, shared by the driver, the reset control and the monitor
   real t_fall = 0.0;
@@ -178,6 +186,8 @@ module chsim_tb;
   int rate_count [2] = '{0, 0};
   real rate_start [2] = '{0.0, 0.0};
   real rate_end [2] = '{0.0, 0.0};
+  real longest_interval [2] = '{0.0, 0.0};
+  real longest_at [2] = '{0.0, 0.0};
 
   // Driver state
   logic input_cut = 1'b0;
@@ -311,6 +321,10 @@ module chsim_tb;
 
     if (measure_rate && tid < 2) begin
       rate_count[tid]++;
+      if (rate_count[tid] > RATE_SETTLE && $realtime - rate_end[tid] > longest_interval[tid]) begin
+        longest_interval[tid] = $realtime - rate_end[tid];
+        longest_at[tid] = $realtime;
+      end
       if (rate_count[tid] == RATE_SETTLE) begin
         rate_start[tid] = $realtime;
       end
@@ -502,6 +516,8 @@ module chsim_tb;
           ready_mode = entry[3:2];
           measure_rate = entry[4];
           measure_latency = entry[5];
+          rate_measured |= entry[4];
+          latency_measured |= entry[5];
         end
         IN_DRAIN: wait_received(int'(entry[31:0]));
         IN_RESUME: begin
@@ -535,6 +551,8 @@ module chsim_tb;
   task automatic report();
     real rate [2];
     real lowest;
+    real interval_limit;
+    real latency_limit;
     for (int tid = 0; tid < 4; tid++) begin
       if (expect_read[tid] != expect_count[tid]) begin
         fail($sformatf("segment %0d: tid %0d gave %0d of %0d words",
@@ -545,7 +563,11 @@ module chsim_tb;
     if (ready_mode == 2'd2 && stall_checks == 0) begin
       fail("no output stall was long enough to check the input");
     end
-    if (measure_rate) begin
+    if (rate_measured) begin
+      // An output interval may exceed the sample time by two stream cycles,
+      // one for the quantisation of the output crossing and one for a word of
+      // the other lane that the combiner sends first
+      interval_limit = SAMPLE_CYCLES * core_period + 2.0 * STREAM_PERIOD;
       lowest = 1.0e9;
       for (int path = 0; path < 2; path++) begin
         if (rate_count[path] < RATE_SETTLE + 8) begin
@@ -554,19 +576,31 @@ module chsim_tb;
         end else begin
           rate[path] = (rate_count[path] - RATE_SETTLE) / (rate_end[path] - rate_start[path]) * 1.0e6;
         end
-        $display("path %0d rate %0.2f kS/s over %0d samples", path, rate[path], rate_count[path] - RATE_SETTLE);
+        $display("path %0d rate %0.2f kS/s over %0d samples, longest interval %0.3f ns",
+                 path, rate[path], rate_count[path] - RATE_SETTLE, longest_interval[path]);
         if (rate[path] < lowest) begin
           lowest = rate[path];
         end
+        if (longest_interval[path] > interval_limit) begin
+          fail($sformatf("path %0d output at %0.3f ns came %0.3f ns after the one before, more than %0.3f ns",
+                         path, longest_at[path], longest_interval[path], interval_limit));
+        end
       end
       $display("FIGURE path_rate_ksps %0.2f", lowest);
+      if (lowest < MIN_RATE_KSPS) begin
+        fail($sformatf("path rate %0.2f kS/s is below %0.2f kS/s", lowest, MIN_RATE_KSPS));
+      end
     end
-    if (measure_latency) begin
+    if (latency_measured) begin
       if (latency_samples == 0) begin
         fail("no latency was measured");
       end
+      latency_limit = LATENCY_CORE_CYCLES * core_period + LATENCY_STREAM_CYCLES * STREAM_PERIOD;
       $display("latency over %0d samples, longest %0.3f ns", latency_samples, max_latency);
       $display("FIGURE latency_ns %0.3f", max_latency);
+      if (max_latency > latency_limit) begin
+        fail($sformatf("latency %0.3f ns is above %0.3f ns", max_latency, latency_limit));
+      end
     end
   endtask
 

@@ -645,8 +645,89 @@ def random_start():
     return case
 
 
+def commit():
+    case = Case("commit", limit_us=800)
+    case.playback(skip_gaps=True, rate=True)
+    case.config(0, [Mode(250, 0, 1, 4, spread=150, shift=6.0, points=decaying(9000, 2000)),
+                    Mode(), Mode(),
+                    Mode(6, 0, 1, 6, spread=20, shift=-9.0, points=decaying(7000, 3000))])
+    case.config(1, [Mode(244, 0, 1, 5, spread=60, shift=-3.0, points=decaying(8000, 3000)),
+                    Mode(6, 0, 1, 8, spread=5, shift=21.0, slope=0.5, points=decaying(5000, 1000)),
+                    Mode(),
+                    Mode(6, 2, 2, 7, spread=10, shift=4.0, points=decaying(6000, 6000))])
+
+    # Rate: every sample commits a one-word packet of its own path. The words
+    # rotate over shifts, a slope, breakpoint pairs, b0 and delays. The last
+    # taps of a sample are still in the pipeline at the commit and read recent
+    # samples, and a packet is copied while the sample before its own is still
+    # in its sweep.
+    b0, _, _ = doppler_coefficients(8, 8)
+    for k in range(56):
+        address, value = [(0x05, phase_word(6.0 + 0.5 * k)),
+                          (0x2F, (3000 + 70 * k) | (5000 - 60 * k) << 16),
+                          (0x18, (k % 4) | (1 + k % 3) << 16),
+                          (0x1D, phase_word(-9.0 + 0.75 * k))][k % 4]
+        case.packet(0, address, [value])
+        case.sample(0)
+        address, value = [(0x0D, phase_word(21.0 - k)),
+                          (0x05, phase_word(-3.0 + 0.25 * k)),
+                          (0x08, (k % 4) | (1 + k % 3) << 16),
+                          (0x0E, phase_word(0.5 + 0.125 * k)),
+                          (0x25, (7000 - 50 * k) | (6000 + 40 * k) << 16),
+                          (0x18, (3 - k % 4) | (2 - k % 2) << 16),
+                          (0x2D, (4000 + 30 * k) | (6000 - 20 * k) << 16),
+                          (0x0A, b0 + k)][k % 8]
+        case.packet(1, address, [value])
+        case.sample(1)
+    case.drain()
+
+    # Latency: a sample directly behind a packet of its path at an idle lane
+    case.config(0, [Mode(256, 0, 1, 5, spread=50, shift=11.0, points=decaying(4000, 1000))])
+    case.config(1, [Mode(128, 0, 1, 4, spread=200, points=decaying(9000, 4000)),
+                    Mode(128, 130, 2, 6, spread=30, shift=-8.0, points=decaying(6000, 1500))])
+    case.gap(300)
+    case.playback(latency=True)
+    case.sample(0)
+    case.sample(1)
+    case.drain()
+
+    # Each packet's last word is accepted one stream cycle before its sample,
+    # and every trial keeps 256 taps. The packets at 0x00 and 0x02 move taps
+    # between modes, and the one at 0x02 ends on the counts of modes 1 and 2,
+    # which the commit check reads.
+    profiles = [decaying(12000, 3000), decaying(2000, 9000),
+                [4000, 6000, 8000, 6000, 5000, 4000, 3000, 2000], decaying(16000, 16000)]
+    points = [word for shape in profiles for word in Mode(points=shape).point_words()]
+    split = (Mode(200, 0, 1, 5, spread=80, shift=11.0, points=profiles[0]).words()
+             + Mode(56, 210, 1, 7, spread=10, shift=-30.0, slope=0.25).words())
+    spread = (Mode(200, 0, 1, 5, spread=120, shift=13.0).words()[2:]
+              + Mode(20, 300, 3, 6, spread=40, slope=-1.0).words()
+              + Mode(36, 400, 3, 9, spread=4).words()[:2])
+    trials = [
+        (0, 0x20, points),
+        (0, 0x00, split),
+        (0, 0x02, spread),
+        (0, 0x20, points[::-1]),
+        (0, 0x09, [20 | 4 << 16]),
+        (0, 0x11, [36 | 10 << 16, 0x3FFF, 0x3FFFF & -0x1F000, 0xF800, phase_word(2.0)]),
+        (1, 0x20, points[8:] + points[:8]),
+        (1, 0x00, Mode(156, 0, 2, 4, spread=250).words()
+                  + Mode(100, 320, 1, 6, spread=30, shift=-8.0).words()),
+        (1, 0x02, Mode(156, 0, 2, 4, spread=180).words()[2:]
+                  + Mode(60, 320, 2, 5, spread=60).words()
+                  + Mode(40, 440, 1, 12, spread=0.5).words()[:2]),
+        (1, 0x0D, [phase_word(40.0), phase_word(-2.0), 4000]),
+    ]
+    for path, address, data in trials:
+        case.gap(20)
+        case.packet(path, address, data)
+        case.sample(path)
+        case.drain()
+    return case
+
+
 CASES = [workload, latency, config_order, broken, boundary, doppler, taps, backpressure,
-         reset, reset_sweep, random_start]
+         reset, reset_sweep, random_start, commit]
 
 
 def main():
