@@ -42,15 +42,26 @@ tee -file $build/8_1_eco_before.rpt -quiet eco_summary
 # than this the timing has to be closed in the stages before routing, and
 # setup is left as routed.
 set eco_max_endpoints 300
+
+# Setup is judged and repaired with scan_en held low, as in the functional
+# mode. The flow constraints leave scan_en free so that shift paths get hold
+# repair, and at the functional period its paths to the clock gates' SCE
+# pins read -0.13 ns (R22), which neither mode has: in shift they have the
+# shift period.
 set slow [sta::find_scene slow]
 set fast [sta::find_scene fast]
+set_case_analysis 0 [get_ports scan_en]
 set setup_worst [expr {[sta::worst_slack_scene $slow max] * 1e9}]
-set hold_worst [expr {min([sta::worst_slack_scene $slow min], [sta::worst_slack_scene $fast min]) * 1e9}]
 set setup_endpoints [sta::endpoint_violation_count max]
+unset_case_analysis [get_ports scan_en]
+set hold_worst [expr {min([sta::worst_slack_scene $slow min], [sta::worst_slack_scene $fast min]) * 1e9}]
 set hold_endpoints [sta::endpoint_violation_count min]
 set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
-puts [format "eco: setup %.3f ns at %d endpoints, hold %.3f ns at %d endpoints, %d slew and load misses" \
-  $setup_worst $setup_endpoints $hold_worst $hold_endpoints $electrical]
+
+# Antenna misses that the detailed route's rounds left (one net in R22)
+set antennas [check_antennas -report_file $build/8_1_eco_antennas_0.rpt]
+puts [format "eco: setup %.3f ns at %d endpoints, hold %.3f ns at %d endpoints, %d slew and load misses, %d antenna nets" \
+  $setup_worst $setup_endpoints $hold_worst $hold_endpoints $electrical $antennas]
 set repair_setup [expr {$setup_worst < 0 && $setup_endpoints <= $eco_max_endpoints}]
 set repair_hold [expr {$hold_worst < 0}]
 if {$setup_worst < 0 && !$repair_setup} {
@@ -78,11 +89,11 @@ puts "eco: [llength $unclocked] clock pins without a net"
 # clean by the router's own count and left the clock trunk as it was, but
 # its repairs did not mend R15's slew misses, and sign-off's routing check
 # found one met1 spacing error between a rerouted net and a held one
-# (net35973 and net29918), which the router had not reported. Until both
-# are understood the repairs stay off, and the stage mends only unconnected
-# clock pins; set repair_routed to 1 to run them.
-set repair_routed 0
-set repairs [expr {$repair_routed && ($electrical > 0 || $repair_setup || $repair_hold)}]
+# (net35973 and net29918), which the router had not reported. Sign-off's
+# routing and DRC checks judge every ECO; set repair_routed to 0 to keep the
+# routed database as it is.
+set repair_routed 1
+set repairs [expr {$repair_routed && ($electrical > 0 || $repair_setup || $repair_hold || $antennas > 0)}]
 
 if {[llength $unclocked] || $repairs} {
   set before [net_pins]
@@ -133,8 +144,13 @@ if {$repairs} {
     $driver connect $net
   }
   puts "eco: [llength $detoured] nets over the slew or load limit with detoured routes to route again"
+  if {$antennas > 0} {
+    repair_antennas $diode_master -iterations 1 -ratio_margin 30
+  }
   if {$repair_setup} {
+    set_case_analysis 0 [get_ports scan_en]
     repair_timing -setup -setup_margin $eco_setup_margin -repair_tns $repair_tns_percent -max_utilization $max_repair_utilization
+    unset_case_analysis [get_ports scan_en]
   }
   repair_timing -hold -hold_margin $eco_hold_margin -max_utilization $max_repair_utilization
 
