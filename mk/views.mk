@@ -17,8 +17,9 @@ VIEW_FILES   := $(VIEWS)/chsim.lef $(VIEWS)/chsim.v $(VIEWS)/chsim_pg.v $(VIEW_L
   $(VIEW_PINS) $(VIEW_PORTS)
 VIEW_SCRIPTS := scripts/views.tcl flow/config.tcl
 VIEW_RUN      = VIEWS=$(VIEWS) FINAL=$(BUILD)/9_final.odb SPEF_DIR=$(VIEW_SPEF_DIR) $(OPENROAD) scripts/views.tcl
+VIEWS_SELFTEST ?= $(BUILD)/views_selftest
 
-.PHONY: views grade-check grade-check-selftest
+.PHONY: views views-selftest grade-check grade-check-selftest
 
 # The check compares the pins of LEF, GDS, netlist and every Liberty view,
 # the pin order, and the model's port timing against the flat database
@@ -43,15 +44,17 @@ $(VIEWS)/chsim_gds_pins.txt: $(BUILD)/9_final.gds scripts/gds_pins.py
 	@mkdir -p $(VIEWS)
 	klayout -b -zz -rd gds_file=$< -rd pins_file=$@ -r scripts/gds_pins.py > $(VIEWS)/gds_pins.log 2>&1 || (tail -5 $(VIEWS)/gds_pins.log; false)
 
-# Port slack on the flat database and on the Liberty model, corner by corner
-$(VIEWS)/ports_flat_%.txt: $(BUILD)/9_final.odb $(VIEW_SPEF_DIR)/chsim_%.spef $(VIEWS)/chsim_func.sdc $(VIEW_SCRIPTS)
+# Port slack on the flat database with the grade's derates and on the
+# Liberty model without, corner by corner
+$(VIEWS)/ports_flat_%.txt: $(BUILD)/9_final.odb $(VIEW_SPEF_DIR)/chsim_%.spef $(VIEWS)/chsim_func.sdc $(VIEW_SCRIPTS) $(GRADE_TIMING)
 	STEP=ports TIMING=flat CORNER=$* $(VIEW_RUN) > $(VIEWS)/ports_flat_$*.log 2>&1 || (tail -20 $(VIEWS)/ports_flat_$*.log; false)
 
 $(VIEWS)/ports_model_%.txt: $(VIEWS)/chsim_%.lib $(VIEWS)/chsim_%_min.lib $(VIEWS)/chsim.lef $(VIEWS)/chsim.v $(VIEWS)/chsim_func.sdc $(VIEW_SCRIPTS)
 	STEP=ports TIMING=model CORNER=$* $(VIEW_RUN) > $(VIEWS)/ports_model_$*.log 2>&1 || (tail -20 $(VIEWS)/ports_model_$*.log; false)
 
-# The _min library differs only in its clock-to-output tables, which hold
-# the earliest arrivals for hold timing
+# Every arc of both libraries carries the grade's derates. The _min library
+# differs only in its clock-to-output tables, which hold the earliest
+# arrivals for hold timing.
 $(VIEWS)/chsim_%.lib $(VIEWS)/chsim_%_min.lib $(VIEWS)/chsim_%_derate.sdc: $(BUILD)/9_final.odb $(VIEW_SPEF_DIR)/chsim_%.spef $(VIEW_SCRIPTS) sdc/chsim_func.sdc $(GRADE_TIMING)
 	@mkdir -p $(VIEWS)
 	STEP=liberty CORNER=$* $(VIEW_RUN) > $(VIEWS)/liberty_$*.log 2>&1 || (tail -20 $(VIEWS)/liberty_$*.log; false)
@@ -63,6 +66,30 @@ $(VIEW_SPEFS): $(VIEWS)/chsim_%.spef: $(VIEW_SPEF_DIR)/chsim_%.spef
 $(VIEW_SDCS): $(VIEWS)/chsim_%.sdc: $(BUILD)/9_final.odb $(VIEW_SPEF_DIR)/chsim_typical.spef sdc/chsim_%.sdc $(VIEW_SCRIPTS) $(GRADE_TIMING)
 	@mkdir -p $(VIEWS)
 	STEP=sdc MODE=$* $(VIEW_RUN) > $(VIEWS)/sdc_$*.log 2>&1 || (tail -20 $(VIEWS)/sdc_$*.log; false)
+
+# The views check on models written the old way, without derates, next to
+# the flat timing of the views. Only the models and their port timing
+# differ from the views that passed, so the check must fail on port timing.
+VIEW_SELFTEST_RUN = VIEWS=$(VIEWS_SELFTEST) FINAL=$(BUILD)/9_final.odb SPEF_DIR=$(VIEW_SPEF_DIR) $(OPENROAD) scripts/views.tcl
+VIEW_KEPT = chsim.lef chsim.v chsim_pg.v chsim_pins.txt chsim_gds_pins.txt $(VIEW_SDCS:$(VIEWS)/%=%) $(VIEW_SPEFS:$(VIEWS)/%=%) \
+  $(VIEW_CORNERS:%=ports_flat_%.txt)
+
+views-selftest: views
+	rm -rf $(VIEWS_SELFTEST)
+	mkdir -p $(VIEWS_SELFTEST)
+	ln -s $(addprefix $(abspath $(VIEWS))/,$(VIEW_KEPT)) $(VIEWS_SELFTEST)/
+	@for corner in $(VIEW_CORNERS); do \
+	  MODEL_DERATES=none STEP=liberty CORNER=$$corner $(VIEW_SELFTEST_RUN) > $(VIEWS_SELFTEST)/liberty_$$corner.log 2>&1 \
+	    || { tail -20 $(VIEWS_SELFTEST)/liberty_$$corner.log; exit 1; }; \
+	  STEP=ports TIMING=model CORNER=$$corner $(VIEW_SELFTEST_RUN) > $(VIEWS_SELFTEST)/ports_model_$$corner.log 2>&1 \
+	    || { tail -20 $(VIEWS_SELFTEST)/ports_model_$$corner.log; exit 1; }; \
+	done
+	STEP=check $(VIEW_SELFTEST_RUN) > $(VIEWS_SELFTEST)/check.log 2>&1 || true
+	@grep -E "^views_check: ((slow|typical|fast) ports|FAIL|PASS)" $(VIEWS_SELFTEST)/check.log || true
+	@grep -q "^views_check: FAIL$$" $(VIEWS_SELFTEST)/check.log \
+	  && grep -Eq "^views_check: slow (setup|hold) at " $(VIEWS_SELFTEST)/check.log \
+	  && echo "views-selftest: PASS, the check fails on models without derates" \
+	  || { echo "views-selftest: FAIL, the check did not fail on the port timing of models without derates"; exit 1; }
 
 # Derates and transition limits as sign-off read them, against the grade
 grade-check: | $(GRADE)/grade.json

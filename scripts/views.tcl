@@ -1,5 +1,5 @@
 # Hand-off views of the final chsim block
-#   STEP=lef | liberty CORNER=slow|typical|fast | sdc MODE=func|shift | netlist | pins
+#   STEP=lef | liberty CORNER=slow|typical|fast [MODEL_DERATES=none] | sdc MODE=func|shift | netlist | pins
 #   STEP=ports CORNER=slow|typical|fast TIMING=flat|model | check
 source flow/config.tcl
 
@@ -10,7 +10,8 @@ set spef_dir [expr {[info exists ::env(SPEF_DIR)] ? $::env(SPEF_DIR) : "$build/s
 set pvt_of {slow ss_100C_1v60 typical tt_025C_1v80 fast ff_n40C_1v95}
 
 # Port conditions of the model check: a driver's slew at every input and
-# the func constraints' 20 fF at every output
+# the func constraints' 20 fF at every output. The model's derated arcs are
+# timed with the same slew.
 set port_slew 0.1
 set port_load 0.02
 file mkdir $views
@@ -85,24 +86,32 @@ if {$step eq "lef"} {
 } elseif {$step eq "liberty"} {
   set corner $::env(CORNER)
   set pvt [dict get $pvt_of $corner]
+  set derating [expr {[info exists ::env(MODEL_DERATES)] ? $::env(MODEL_DERATES) : "grade"}]
+  if {$derating ni {grade none}} { error "MODEL_DERATES must be grade or none, not '$derating'" }
   load_final $corner
 
-  # The model is timed from ideal input ports. The integrator's timer adds
-  # its own driver into the pin capacitance that the model lists, so the
-  # board driver of the constraints would be counted twice.
+  # The model is timed without the board driver of the constraints. The
+  # integrator's timer adds its own driver into the pin capacitance that
+  # the model lists, so the board driver would be counted twice.
   proc set_driving_cell {args} {}
+
+  # write_timing_model sets the port delays aside. The input budgets are
+  # left out here too, because their reference pins cannot be unset when
+  # the input arcs are timed again below.
+  rename set_input_delay budget_input_delay
+  proc set_input_delay {args} {}
   read_mode func $corner
+  rename set_input_delay {}
+  rename budget_input_delay set_input_delay
   set parasitics [load_parasitics $corner]
 
-  # The derates as the timer holds them, for flat timing with the netlist.
-  # The model itself is written without them, since write_timing_model
-  # sets every derate aside while it times the block.
+  # The derates as the timer holds them, for flat timing with the netlist
   write_sdc -no_timestamp -digits 6 $views/chsim_$corner.all.sdc
   set derates [lsearch -all -inline -regexp [split [read_text $views/chsim_$corner.all.sdc] \n] {^set_timing_derate }]
   file delete $views/chsim_$corner.all.sdc
   if {![llength $derates]} { error "no derates read for $corner" }
   write_text $views/chsim_${corner}_derate.sdc \
-    "# chsim derates at $pvt, written by scripts/views.tcl from the grade\n[join $derates \n]\n"
+    "# chsim derates at $pvt for flat timing of chsim.v with its SPEF, written by scripts/views.tcl from the grade\n# The Liberty models carry them already and take no derate.\n[join $derates \n]\n"
 
   write_timing_model -library_name chsim_$pvt -cell_name chsim $views/chsim_$corner.lib.part
 
@@ -119,18 +128,16 @@ if {$step eq "lef"} {
     if {[regsub $pattern $text $group text] != 1} { error "no plain pin $name in the model" }
   }
   regsub {(nom_voltage\s*:\s*[0-9.]+;\n)} $text "\\1$maps" text
-  set note "chsim, func mode, $pvt, $parasitics, no derates; written by scripts/views.tcl"
-  if {[regsub {comment\s*:\s*"[^"]*";} $text "comment : \"$note\";" text] != 1} { error "no comment in the model" }
-  write_text $views/chsim_$corner.lib $text
   file delete $views/chsim_$corner.lib.part
 
-  # write_timing_model keeps only the latest arrival at each output. Where a
-  # short and a long path meet, as at s_axis_tready and m_axis_tvalid (a flop
-  # and the stream reset), the model would hide the short one from hold. So
-  # a second library for read_liberty -min takes the clock-to-output tables
-  # less the spread between latest and earliest arrival, timed as the model
-  # was, without derates or port loads.
-  unset_timing_derate
+  # write_timing_model sets every derate aside while it times the block. So
+  # every arc is timed again here as the model was, without port loads and
+  # from unclocked inputs, once with the grade's derates and once without,
+  # and its values move by the difference. The values without derates must
+  # be the model's own. The derated arcs take a driver's slew at every
+  # input. The model's arcs are scalar in it, and write_timing_model times
+  # them from ideal inputs, which makes the outputs look up to 0.05 ns
+  # early at the slow corner.
   set_load 0 [all_outputs]
   suppress_message STA 1010
   set clock_of {}
@@ -138,44 +145,215 @@ if {$step eq "lef"} {
     foreach source [get_property $clock sources] { dict set clock_of [get_full_name $source] [get_name $clock] }
   }
 
-  proc arrival_spread {port clock edge} {
-    set spread {}
+  # Inputs launch from a virtual copy of their clock. The timer reports no
+  # checks from an unclocked input, and the crossings' exceptions that name
+  # a real clock must not reach the port.
+  foreach clock [dict values $clock_of] {
+    create_clock -name launch_$clock -period [get_property [get_clocks $clock] period]
+  }
+
+  # The largest margin of every check from an input to a clock, as
+  # write_timing_model takes it: {check edge rf} margin
+  proc check_margins {port clock} {
+    set margins {}
+    foreach rf {rise fall} {
+      set_input_delay 0 -clock launch_$clock [get_ports $port]
+      foreach delay {max min} check {setup hold} {
+        foreach path_end [find_timing_paths -${rf}_from [get_ports $port] -to [get_clocks $clock] -path_delay $delay \
+            -group_path_count 100000 -endpoint_path_count 1] {
+          set edge [$path_end target_clk_edge]
+          if {$edge in {"" NULL}} continue
+          set arrival [[$path_end path] arrival]
+          set latency [$path_end target_clk_delay]
+          set margin [sta::time_sta_ui [expr {($delay eq "max" ? $arrival - $latency : $latency - $arrival) + [$path_end margin]}]]
+          set key [list $check [expr {[$edge transition] eq "^" ? "rising" : "falling"}] $rf]
+          if {![dict exists $margins $key] || $margin > [dict get $margins $key]} { dict set margins $key $margin }
+        }
+      }
+      unset_input_delay -clock launch_$clock [get_ports $port]
+    }
+    return $margins
+  }
+
+  # Latest and earliest arrival at an output after a clock edge: {rf delay} time
+  proc output_arrivals {port clock edge} {
+    set arrivals {}
+    set offset [sta::time_sta_ui [[sta::find_clock $clock] time $edge]]
     foreach rf {rise fall} {
       foreach delay {max min} {
         set path_ends [find_timing_paths -${edge}_from [get_clocks $clock] -${rf}_to [get_ports $port] -path_delay $delay]
         if {![llength $path_ends]} { error "no $delay path from $clock $edge to $port $rf" }
-        set arrival($delay) [sta::time_sta_ui [[lindex $path_ends 0] data_arrival_time]]
+        dict set arrivals $rf $delay [expr {[sta::time_sta_ui [[[lindex $path_ends 0] path] arrival]] - $offset}]
       }
-      if {$arrival(max) < $arrival(min) - 1e-4} { error "$port $rf: latest arrival $arrival(max) before earliest $arrival(min)" }
-      dict set spread $rf [expr {max(0.0, $arrival(max) - $arrival(min))}]
     }
-    return $spread
+    return $arrivals
   }
 
-  set lines {}
-  set spreads {}
-  set spread {}
+  # Network latency of the clock to its registers: {clock_rf end_rf min|max} time
+  proc tree_latencies {clock} {
+    with_output_to_variable report [list report_clock_latency -clock $clock -include_internal_latency -digits 5]
+    set latencies {}
+    set sides {}
+    foreach line [split $report \n] {
+      if {[regexp {^(rise|fall) -> (rise|fall)$} $line -> from to]} {
+        set sides {min max}
+      } elseif {[llength $sides] && [regexp {^\s*(-?[0-9.]+)\s+network latency} $line -> value]} {
+        dict set latencies [list $from $to [lindex $sides 0]] $value
+        set sides [lrange $sides 1 end]
+      }
+    }
+    if {![dict size $latencies]} { error "no network latency of $clock reported" }
+    return $latencies
+  }
+
+  # The arcs of the model, by kind
+  set arcs {check {} output {} tree {}}
   foreach line [split $text \n] {
     if {[regexp {^\s*pin\("([^"]+)"\)} $line -> pin] || [regexp {^\s*timing\(\)} $line]} {
-      set spread {}
       set related ""
-    } elseif {[regexp {^\s*related_pin\s*:\s*"([^"]+)";} $line -> name]} {
-      set related $name
-    } elseif {[regexp {^\s*timing_type\s*:\s*(rising|falling)_edge;} $line -> edge]} {
+    } elseif {[regexp {^\s*related_pin\s*:\s*"([^"]+)";} $line -> related]} {
       if {![dict exists $clock_of $related]} { error "$pin: no clock at $related" }
-      set spread [arrival_spread $pin [dict get $clock_of $related] [string map {rising rise falling fall} $edge]]
-      dict set spreads $pin $spread
-    } elseif {[regexp {^\s*(\w+)\((template_\d+|scalar)\)} $line -> table]} {
-      set shift [expr {$table in {cell_rise cell_fall} && [dict size $spread] ? [dict get $spread [string range $table 5 end]] : 0.0}]
-    } elseif {[dict size $spread] && $shift > 0 && [regexp {^(\s*values\(")([^"]*)("\);)$} $line -> head values tail]} {
-      set line $head[join [lmap value [split $values ,] { format %.5f [expr {$value - $shift}] }] ,]$tail
+    } elseif {[regexp {^\s*timing_type\s*:\s*(\w+);} $line -> type]} {
+      if {[regexp {^(setup|hold)_(rising|falling)$} $type]} {
+        dict set arcs check [list $pin [dict get $clock_of $related]] 1
+      } elseif {[regexp {^(rising|falling)_edge$} $type -> edge]} {
+        dict set arcs output [list $pin [dict get $clock_of $related] [string map {rising rise falling fall} $edge]] 1
+      } elseif {[regexp {^(min|max)_clock_tree_path$} $type]} {
+        dict set arcs tree [dict get $clock_of $pin] 1
+      } else {
+        error "$pin: no derating for $type arcs"
+      }
     }
-    lappend lines $line
   }
-  if {![dict size $spreads]} { error "no clock-to-output arcs in the model" }
-  set text [join $lines \n]
+  if {![dict size [dict get $arcs output]]} { error "no clock-to-output arcs in the model" }
+
+  proc measure {arcs} {
+    set found {}
+    foreach key [dict keys [dict get $arcs check]] { dict set found check $key [check_margins {*}$key] }
+    foreach key [dict keys [dict get $arcs output]] { dict set found output $key [output_arrivals {*}$key] }
+    foreach clock [dict keys [dict get $arcs tree]] { dict set found tree $clock [tree_latencies $clock] }
+    return $found
+  }
+
+  # Clock-to-output tables add the driver's delay beyond the reference
+  # load, which takes the design-wide cell derate
+  set late_factor 1.0
+  set early_factor 1.0
+  if {$derating eq "grade"} {
+    set grade_derates [read_text $grade/derate_$corner.tcl]
+    if {![regexp -line {^set_timing_derate -late -cell_delay ([0-9.]+)$} $grade_derates -> late_factor]
+        || ![regexp -line {^set_timing_derate -early -cell_delay ([0-9.]+)$} $grade_derates -> early_factor]} {
+      error "no design-wide cell derates in $grade/derate_$corner.tcl"
+    }
+    set_input_transition $port_slew [all_inputs]
+    set derated [measure $arcs]
+    set_input_transition 0 [all_inputs]
+  }
+  unset_timing_derate
+  set underated [measure $arcs]
+  if {$derating eq "none"} { set derated $underated }
+
+  # Value of a one-axis table, extrapolated beyond its ends as the timer does
+  proc table_value {axis values x} {
+    set last [expr {[llength $axis] - 2}]
+    for {set i 0} {$i < $last && $x > [lindex $axis [expr {$i + 1}]]} {incr i} {}
+    lassign [lrange $axis $i [expr {$i + 1}]] x0 x1
+    lassign [lrange $values $i [expr {$i + 1}]] y0 y1
+    return [expr {$y0 + ($y1 - $y0) * ($x - $x0) / ($x1 - $x0)}]
+  }
+
+  # The model's value against the one timed without derates
+  set tolerance 0.002
+  set worst_match 0.0
+  proc matched {model timed what} {
+    upvar tolerance tolerance worst_match worst_match
+    set worst_match [expr {max($worst_match, abs($model - $timed))}]
+    if {abs($model - $timed) > $tolerance} { error [format "%s: model %.5f ns, timed again %.5f ns" $what $model $timed] }
+  }
+
+  # Both libraries get the derated checks and clock tree latencies. The
+  # clock-to-output tables get the latest arrival in chsim_<corner>.lib and
+  # the earliest in the _min library, because write_timing_model keeps only
+  # the latest. Where a short and a long path meet, as at s_axis_tready and
+  # m_axis_tvalid (a flop and the stream reset), the model would hide the
+  # short one from hold.
+  set max_lines {}
+  set min_lines {}
+  set moves {}
+  set spreads {}
+  foreach line [split $text \n] {
+    set min_line $line
+    if {[regexp {^\s*pin\("([^"]+)"\)} $line -> pin]} {
+      set load 0.0
+      set related ""
+    } elseif {[regexp {^\s*capacitance\s*:\s*([0-9.eE+-]+);} $line -> load]} {
+    } elseif {[regexp {^\s*timing\(\)} $line]} {
+      set related ""
+      set sense positive_unate
+    } elseif {[regexp {^\s*related_pin\s*:\s*"([^"]+)";} $line -> related]} {
+    } elseif {[regexp {^\s*timing_sense\s*:\s*(\w+);} $line -> sense]} {
+    } elseif {[regexp {^\s*timing_type\s*:\s*(\w+);} $line -> type]} {
+    } elseif {[regexp {^\s*(\w+)\((template_\d+|scalar)\)} $line -> table]} {
+      set axis {}
+    } elseif {[regexp {^\s*index_1\("([^"]*)"\);} $line -> numbers]} {
+      set axis [lmap value [split $numbers ,] { string trim $value }]
+    } elseif {[regexp {^(\s*values\(")([^"]*)("\);)$} $line -> head numbers tail] && $table ni {rise_transition fall_transition}} {
+      set values [lmap value [split $numbers ,] { string trim $value }]
+      regexp {(rise|fall)} $table -> rf
+      if {[regexp {^(setup|hold)_(rising|falling)$} $type -> check edge]} {
+        set key [list $pin [dict get $clock_of $related]]
+        set timed [dict get $underated check $key [list $check $edge $rf]]
+        set shift [expr {[dict get $derated check $key [list $check $edge $rf]] - $timed}]
+        matched [lindex $values 0] $timed "$pin $type $rf"
+        set max_values [lmap value $values { expr {$value + $shift} }]
+        set min_values $max_values
+        dict lappend moves $check $shift
+      } elseif {[regexp {^(rising|falling)_edge$} $type -> edge]} {
+        set key [list $pin [dict get $clock_of $related] [string map {rising rise falling fall} $edge]]
+        set latest [dict get $underated output $key $rf max]
+        matched [table_value $axis $values $load] $latest "$pin $type $table at $load pF"
+        set late [dict get $derated output $key $rf max]
+        set early [dict get $derated output $key $rf min]
+        set spread [expr {$latest - [dict get $underated output $key $rf min]}]
+        if {$spread < -1e-4} { error "$pin $rf: latest arrival $latest before earliest" }
+        dict set spreads $pin $rf [expr {max(0.0, $spread)}]
+        set max_values [lmap value $values { expr {$late + $late_factor * ($value - $latest)} }]
+        set min_values [lmap value $values { expr {$early + $early_factor * ($value - $latest)} }]
+        dict lappend moves late_output [expr {$late - $latest}]
+        dict lappend moves early_output [expr {$early - $latest}]
+      } elseif {[regexp {^(min|max)_clock_tree_path$} $type -> side]} {
+        set end_rf $rf
+        set clock_rf [expr {$sense eq "negative_unate" ? [string map {rise fall fall rise} $rf] : $rf}]
+        set key [list $clock_rf $end_rf $side]
+        set clock [dict get $clock_of $pin]
+        set timed [dict get $underated tree $clock $key]
+        set shift [expr {[dict get $derated tree $clock $key] - $timed}]
+        matched [lindex $values 0] $timed "$pin $type $rf"
+        set max_values [lmap value $values { expr {$value + $shift} }]
+        set min_values $max_values
+        dict lappend moves ${side}_tree $shift
+      } else {
+        error "$pin: no derating for $type $table"
+      }
+      set line $head[join [lmap value $max_values { format %.5f $value }] ,]$tail
+      set min_line $head[join [lmap value $min_values { format %.5f $value }] ,]$tail
+    }
+    lappend max_lines $line
+    lappend min_lines $min_line
+  }
+
+  if {$derating eq "grade"} {
+    set note "chsim, func mode, $pvt, $parasitics, the grade's derates in every arc at $port_slew ns input slew; written by scripts/views.tcl"
+  } else {
+    set note "chsim, func mode, $pvt, $parasitics, no derates; written by scripts/views.tcl"
+  }
+  set text [join $max_lines \n]
+  if {[regsub {comment\s*:\s*"[^"]*";} $text "comment : \"$note\";" text] != 1} { error "no comment in the model" }
+  write_text $views/chsim_$corner.lib $text
+
+  set text [join $min_lines \n]
   if {[regsub {library \(chsim_[^)]*\)} $text "library (chsim_${pvt}_min)" text] != 1} { error "no library name in the model" }
-  regsub {comment : "[^"]*";} $text "comment : \"$note; earliest clock-to-output arrivals, for min-delay timing\";" text
+  regsub {comment\s*:\s*"[^"]*";} $text "comment : \"$note; earliest clock-to-output arrivals, for min-delay timing\";" text
   write_text $views/chsim_${corner}_min.lib $text
 
   set moved [dict filter $spreads script {port spread} { expr {max([dict get $spread rise], [dict get $spread fall]) > 0.0005} }]
@@ -183,8 +361,16 @@ if {$step eq "lef"} {
     puts [format "views: %s earliest clock-to-output arrival %.3f ns rise, %.3f ns fall before the latest" $port \
       [dict get $spread rise] [dict get $spread fall]]
   }
-  puts "views: $corner ($pvt), $parasitics -> chsim_$corner.lib, chsim_${corner}_min.lib\
-    ([dict size $moved] of [dict size $spreads] outputs moved), chsim_${corner}_derate.sdc"
+  set labels {setup "setup checks" hold "hold checks" late_output "latest clock-to-output" early_output "earliest clock-to-output"
+    max_tree "latest clock tree" min_tree "earliest clock tree"}
+  dict for {kind label} $labels {
+    if {![dict exists $moves $kind]} continue
+    set shifts [lsort -real [dict get $moves $kind]]
+    puts [format "views: %s %s, derates %s: %d values moved %+.3f to %+.3f ns" $corner $label $derating [llength $shifts] [lindex $shifts 0] [lindex $shifts end]]
+  }
+  puts [format "views: %s model values within %.4f ns of the arcs timed again without derates" $corner $worst_match]
+  puts "views: $corner ($pvt), $parasitics, derates $derating -> chsim_$corner.lib, chsim_${corner}_min.lib\
+    ([dict size $moved] of [dict size $spreads] outputs with an earlier arrival), chsim_${corner}_derate.sdc"
   puts [source_line]
 
 } elseif {$step eq "sdc"} {
@@ -193,11 +379,12 @@ if {$step eq "lef"} {
   load_parasitics typical
   read_mode $mode typical
 
-  # Derates follow the corner, so they go in the corner files
+  # Derates follow the corner. The Liberty models carry them, and flat
+  # timing takes them from the corner files.
   unset_timing_derate
   write_sdc -no_timestamp -digits 6 $views/chsim_$mode.sdc.part
   write_text $views/chsim_$mode.sdc \
-    "# chsim constraints, $mode mode, written by scripts/views.tcl from sdc/chsim_$mode.sdc\n# Derates by corner: chsim_<corner>_derate.sdc\n[read_text $views/chsim_$mode.sdc.part]"
+    "# chsim constraints, $mode mode, written by scripts/views.tcl from sdc/chsim_$mode.sdc\n# No derates: the Liberty models carry them, and flat timing of chsim.v takes chsim_<corner>_derate.sdc\n[read_text $views/chsim_$mode.sdc.part]"
   file delete $views/chsim_$mode.sdc.part
   puts "views: sdc/chsim_$mode.sdc -> chsim_$mode.sdc"
   puts [source_line]
@@ -254,8 +441,10 @@ if {$step eq "lef"} {
 
 } elseif {$step eq "ports"} {
   # Worst setup and hold slack at every data port, timed either flat on the
-  # final database with its SPEF or on the Liberty model in a wrapper. Both
-  # get the same port constraints, so the difference is the model's error.
+  # final database with its parasitics and the grade's derates, as sign-off
+  # times it, or on the Liberty models in a wrapper without derates, as the
+  # hand-off notes ask. Both get the same port constraints, so the
+  # difference is the model's error.
   set corner $::env(CORNER)
   set timing $::env(TIMING)
 
@@ -275,7 +464,8 @@ if {$step eq "lef"} {
 
   if {$timing eq "flat"} {
     load_final $corner
-    read_spef $spef_dir/chsim_$corner.spef
+    load_parasitics $corner
+    source $grade/derate_$corner.tcl
   } elseif {$timing eq "model"} {
     read_lef $tech_lef
     read_lef $views/chsim.lef
@@ -318,7 +508,7 @@ if {$step eq "lef"} {
   }
   dict for {port value} $cases { set_case_analysis $value [get_ports $port] }
 
-  set lines [list "# chsim port slack, $timing, $corner, ns: port setup hold"]
+  set lines [list "# chsim port slack, $timing, $corner, [expr {$timing eq "flat" ? "grade derates" : "no derates"}], ns: port setup hold"]
   foreach port [lsort [dict keys $port_clocks]] {
     set side [expr {[lindex [dict get $port_clocks $port] 0] eq "input" ? "-from" : "-to"}]
     set line $port
@@ -459,14 +649,19 @@ if {$step eq "lef"} {
   puts "views_check: chsim_gds_pins.txt [dict size $gds_pins] labels and supplies [lsort -unique $gds_supplies];\
     LEF and GDS order [expr {$lef_order eq $listed && $gds_order eq $listed ? "as" : "not as"}] $pin_order"
 
-  # Port timing of the model against the flat database. We allow 0.05 ns,
-  # the hold uncertainty of the func constraints, which is the least margin
-  # that the chip's own timing keeps on these ports.
+  # Port timing of the model against the flat database, the flat one with
+  # the grade's derates and the model with none, as the chip times it. We
+  # allow 0.05 ns, the hold uncertainty of the func constraints, which is
+  # the least margin that the chip's own timing keeps on these ports.
   set margin 0.05
   foreach corner [dict keys $pvt_of] {
     set slacks {}
-    foreach timing {flat model} {
-      foreach line [split [read_text $views/ports_${timing}_$corner.txt] \n] {
+    foreach timing {flat model} derating {"grade derates" "no derates"} {
+      set text [read_text $views/ports_${timing}_$corner.txt]
+      if {![string match "# chsim port slack, $timing, $corner, $derating, *" $text]} {
+        lappend failures "ports_${timing}_$corner.txt is not timed with $derating"
+      }
+      foreach line [split $text \n] {
         if {[regexp {^(\S+) (\S+) (\S+)$} $line -> port setup hold]} { dict set slacks $timing $port [list $setup $hold] }
       }
     }

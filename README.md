@@ -174,11 +174,12 @@ since it needs SIGNOFF PASS.
 
 The chip team receives, from one `make signoff` build, the final GDS, the
 netlist with and without physical-only cells, the abstract LEF, Liberty at
-the slow, typical and fast corners (with an early-arrival model each), SPEF
-per corner, the constraints by mode (`func`, `shift`), the grade's derates
-per corner and the grade set-up script with the lines that run it on an
-installed kit, the pin order, the clock-layer report, the run table, this
-README and the hand-off notes (doc/handoff.rst). To rebuild it:
+the slow, typical and fast corners with the grade's derates in every arc
+(with an early-arrival model each), SPEF per corner, the constraints by mode
+(`func`, `shift`), the grade's derates per corner for flat timing and the
+grade set-up script with the lines that run it on an installed kit, the pin
+order, the clock-layer report, the run table, this README and the hand-off
+notes (doc/handoff.rst). To rebuild it:
 
     make signoff
     make handoff RUN=R20
@@ -207,6 +208,15 @@ coverage and mutant checks and the model and four-state checks pass on it,
 and in R12 the sign-off command's equivalence check passed on it as well
 (22 of 37,549 compare points rest on 20,000 random cycles, the rest are
 proved).
+
+A second change follows release 1.2 (commit 4f09284), because the bench case
+`commit` failed on the frozen RTL: a sample that commits at a busy lane took
+275 core cycles (298.2 kS/s against at least 310), and a sample directly
+behind a 16-word packet of its path at an idle lane took 3781 ns (at most
+3752). A commit no longer waits for the previous sample's taps to leave the
+pipeline, since each group of active words changes as the committing
+sample's first tap reaches the stage that reads it, and the decoder copies a
+packet two words a cycle. The case then passes at 314.2 kS/s and 3688 ns.
 
 ## Layout of the repository
 
