@@ -149,6 +149,14 @@ if {$repairs} {
   }
   if {$repair_setup} {
     set_case_analysis 0 [get_ports scan_en]
+
+    # Buffer chains on the failing paths go first. In run R23 (the first
+    # ECO on R22) repair_timing resized a cell and swapped pins on the
+    # rotator's worst path instead, and once routed round the held nets that
+    # path lost 0.17 ns.
+    set chains [setup_buffer_chains 50]
+    puts "eco: [llength $chains] chained buffers on failing setup paths removed"
+    if {[llength $chains]} { remove_buffers {*}$chains }
     repair_timing -setup -setup_margin $eco_setup_margin -repair_tns $repair_tns_percent -max_utilization $max_repair_utilization
     unset_case_analysis [get_ports scan_en]
   }

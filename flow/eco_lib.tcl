@@ -84,3 +84,44 @@ proc detoured_violators {ratio slack_um} {
   }
   return $detoured
 }
+
+# Buffers on failing setup paths that drive only the next buffer of a chain,
+# with the whole chain inside span_um. The repair stage's rebuffering left
+# five buf_2 within 15 um in series on the rotator's worst path in R22
+# (rebuffer36690 to rebuffer36694), 1 ns of delay that no wire needs.
+proc setup_buffer_chains {span_um} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set chained {}
+  foreach path_end [find_timing_paths -path_delay max -slack_max 0 -group_path_count 1000 -endpoint_path_count 1] {
+    set runs {}
+    set run {}
+    foreach point [get_property $path_end points] {
+      set pin [get_property $point pin]
+      if {[get_property $pin direction] ne "output"} continue
+      set inst [get_cells -of_objects $pin]
+      set loads [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == input"]
+      if {[regexp {__buf_[0-9]+$} [get_property $inst ref_name]] && [llength $loads] == 1} {
+        lappend run [get_full_name $inst]
+      } else {
+        lappend runs $run
+        set run {}
+      }
+    }
+    lappend runs $run
+
+    foreach run $runs {
+      if {[llength $run] < 2} continue
+      set xs {}
+      set ys {}
+      foreach name $run {
+        lassign [[$block findInst $name] getLocation] x y
+        lappend xs $x
+        lappend ys $y
+      }
+      set span [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / double($dbu)}]
+      if {$span <= $span_um} { lappend chained {*}$run }
+    }
+  }
+  return [lsort -unique $chained]
+}
