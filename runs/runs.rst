@@ -31,12 +31,16 @@ R17    sign-off               +0.114    0.00      +0.035     0         0     78,
 R19    sign-off               +0.100    0.00      +0.020     0         0     78,654   741,066      R17 repair database, stronger drivers at global route
 R20    sign-off               +0.053    0.00      +0.021     0         0     78,654   741,066      empty build folder, fresh clone of main at 1ad2a91 (trunk rule after the detours)
 R21    sign-off               +0.053    0.00      +0.021     0         0     78,654   741,066      R19 build copy from the tree stage on, same commit, 7 threads
+R22    sign-off               -0.035    -0.070    +0.045     0         0     79,545   745,406      empty build folder, fresh clone at 4f09284 (staged commit)
+R23    GDS                    -0.202    --        --         0         --    79,545   745,406      R22 routed database, ECO repairs on (flow extraction)
+R24    sign-off               +0.001    0.00      +0.045     0         0     79,545   745,406      R22 routed database, ECO with chained buffers removed, 7d671e4
+R25    sign-off               WNS25     TNS25     HLD25      0         DRC25 79,545   745,406      empty build folder, fresh clone at 6133e8e; release 1.3
 =====  =====================  ========  ========  =========  ========  ====  =======  ===========  =================================================
 
 R6's figures are the extracted timing of its routed database (flow/eco.tcl's
 report), and its DRC count is the detailed router's. R9's are those of its
 repair stage on the calibrated placement estimate, since its build was lost
-before detailed routing. R10's and R12 to R21's are the sign-off run's, and R11's
+before detailed routing. R10's, R12 to R22's, R24's and R25's are the sign-off run's, R23's those of the flow's own extraction at its ECO stage, and R11's
 those of its tree stage (R11 was stopped in its first global route). R7's are those of its
 global routes, since it was stopped in detailed routing. R8's are the
 sign-off run's, with parasitics extracted from the final layout.
@@ -87,3 +91,7 @@ Records
   stage's memory detours, and the first run of main from an empty build
   folder since R12 (R20), with the same commit on a copy of R19's build
   (R21); R20 is the README table's run.
+- R22 to R25: ``route-9.rst``, the staged commit from an empty build folder
+  (R22), two ECOs on its routed database (R23, and R24 with chained buffers
+  removed), and the same flow from an empty build folder (R25); R25 is the
+  README table's run and release 1.3.
