@@ -10,78 +10,60 @@ input and the faded samples leave on an AXI4-Stream output. The block is one
 flat level, `chsim`, on sky130hd with six SRAM macros and an 82 MHz core clock,
 built for 15 years of continuous rack operation.
 
-![routed layout of run R20](runs/routed.png)
+![routed layout of run R25](runs/routed.png)
 
 ## Targets and results
 
-The design is not signed off. The latest run is R20: `make signoff` in a
-fresh clone of main at commit 1ad2a91, from an empty build folder. Its
-verdict was SIGNOFF OPEN: 28 checks pass, and the one check that fails,
-sdc, fails only in its two 'tool:' rows. Setup and hold are met in both
-modes at every corner, no data pin is over the slew limit at any corner,
-and DRC, LVS and antennas are clean. Of the project's own checks, all pass
-but the clock-layer check. Only SIGNOFF PASS is signed off. Release 1.2
-comes from run R20, release 1.1 from run R12 and release 1.0 from run R10
-(all SIGNOFF OPEN). The misses that remain are listed below, each with its
-best figure, its cause and the attempts made, and in signoff/pending.
+The design is not signed off. The latest run is R25: `make signoff` of
+commit 6133e8e in a fresh clone, from an empty build folder, with the
+sign-off call renewing runs/signoff.csv (`--record`). Its verdict was
+SIGNOFF OPEN: 27 checks pass, and the one check that is open, sdc, is open
+only on its two 'tool:' rows; the record check does not apply to a call
+that writes the record. Setup and hold are met in both modes at every
+corner, no data pin is over the slew limit, and DRC, LVS and antennas are clean. Of the project's
+own checks, all pass but the clock-layer check. Only SIGNOFF PASS is signed
+off. Release 1.3 comes from run R25, release 1.2 from run R20, release 1.1
+from run R12 and release 1.0 from run R10 (all SIGNOFF OPEN). The misses
+that remain are listed below, each with its best figure, its cause and the
+attempts made, and in signoff/pending.
 
 | target | specification | result | run |
 |---|---|---|---|
-| sustained rate, both paths with 256 taps | at least 310 kS/s | 316.6 kS/s | R20 sign-off, bench `workload` |
-| latency, idle lane, 256 taps | at most 3752 ns | 3531 ns | R20 sign-off, bench `latency` |
-| bench runs on the RTL and both netlists | all pass | all pass | R20 sign-off, bench and gatesim |
-| line and branch coverage | 90% | 99.8% and 99.6% | R20 sign-off, coverage |
-| mutants caught | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 | R20 sign-off, mutants |
-| logic cells (synthesized, buffers and ties aside) | at most 148,000 (planned 74,000) | 73,597 | R20 sign-off, size |
-| die area | at most 3,541,100 um2 (freeze outline) | 3,541,015 um2 (2371.30 x 1493.28 um) | R20 sign-off, goals |
-| setup, slow corner, 82 MHz, extracted | met | met in both modes, worst +0.053 ns (func) | R20 sign-off, slack |
-| hold, slow and fast corners, extracted | met | met in both modes, worst +0.021 ns (fast corner) | R20 sign-off, slack |
-| clock slew at register pins, typical corner | at most 150 ps | met, worst 126 ps | R20 sign-off, clocks |
-| clock slew at every tree pin, every corner and mode | at most 0.40 ns | met, worst 0.339 ns at the slow corner | R20, make clock-slew |
-| clock trunk on met3 and met4 at double width | no exception | 175 of 178 trunk nets with wiring outside the rule | R20, make clock-layers |
-| data slew | at most 0.75 ns | met at every corner, worst 0.647 ns at ss (R15: 27 pins over, worst 1.114 ns) | R20 sign-off, electrical |
-| DRC, LVS, antennas | clean | clean | R20 sign-off |
-| static IR drop per rail | at most 3% | 0.060% (VSS), 0.053% (VDD), an estimate | R20 sign-off, ir |
-| power on the workload, typical corner | (recorded) | 155.1 mW, an estimate (the memories count only as their Liberty states) | R20 sign-off, power |
+| sustained rate, both paths with 256 taps | at least 310 kS/s | 316.6 kS/s | R25 sign-off, bench `workload` |
+| rate with a commit at every 256-tap sample | at least 310 kS/s (264 core cycles a sample) | 314.2 kS/s, no output interval over 264 core plus 2 stream cycles | R25 sign-off, bench `commit` |
+| latency, idle lane, 256 taps | at most 3752 ns | 3531 ns | R25 sign-off, bench `latency` |
+| latency directly behind a packet of its path (up to 16 words), idle lane | at most 3752 ns | 3688 ns | R25 sign-off, bench `commit` |
+| bench runs on the RTL and both netlists | all pass | all pass | R25 sign-off, bench and gatesim |
+| line and branch coverage | 90% | 99.8% and 99.6% | R25 sign-off, coverage |
+| mutants caught | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 | R25 sign-off, mutants |
+| logic cells (synthesized, buffers and ties aside) | at most 148,000 (planned 74,000) | 74,449 | R25 sign-off, size |
+| die area | at most 3,541,100 um2 (freeze outline) | 3,541,015 um2 (2371.30 x 1493.28 um) | R25 sign-off, goals |
+| setup, slow corner, 82 MHz, extracted | met | met in both modes, worst +0.001 ns (func) | R25 sign-off, slack |
+| hold, slow and fast corners, extracted | met | met in both modes, worst +0.045 ns (fast corner) | R25 sign-off, slack |
+| clock slew at register pins, typical corner | at most 150 ps | met, worst 124 ps | R25 sign-off, clocks |
+| clock slew at every tree pin, every corner and mode | at most 0.40 ns | met, worst 0.307 ns at the slow corner | R25, make clock-slew |
+| clock trunk on met3 and met4 at double width | no exception | 165 of 168 trunk nets with wiring outside the rule | R25, make clock-layers |
+| data slew | at most 0.75 ns | met at every corner, worst 0.689 ns at ss | R25 sign-off, electrical |
+| DRC, LVS, antennas | clean | clean | R25 sign-off |
+| static IR drop per rail | at most 3% | 0.060% (VSS), 0.053% (VDD), an estimate | R25 sign-off, ir |
+| power on the workload, typical corner | (recorded) | 154.5 mW, an estimate (the memories count only as their Liberty states) | R25 sign-off, power |
 
-R20 ran every stage, from the grade set-up on, on commit 1ad2a91 in an
-empty build folder on 8 threads, and took 3 h 22 min (2 h 41 min to the
-GDS). Its first sign-off call gave the verdict above. The sign-off call of
-the table (with `--record`, which renewed runs/signoff.csv) ran on the same
-commit and the same build, and gave the same verdict and figures, with 27
-checks passing and the record check not applicable, since that call writes
-the record. Every figure in the table comes from that one
-build. Timing figures that pass through a memory rest on the memories'
-typical-only Liberty views, scaled by the grade, and are estimates. R21 ran
-the same commit on a copy of R19's build from the tree stage on, on 7
-threads, and gave the same sign-off figures to the last digit.
-runs/route-8.rst records R20 and R21, runs/route-7.rst R17 and R19,
-runs/route-6.rst R16, runs/route-5.rst R13 to R15, and runs/route-4.rst
-and runs/signoff-r12.rst R12.
-
-R19 (runs/route-7.rst) reran the global-route stage and every stage after
-it on a copy of R17's build, with drivers made stronger at global route
-(flow/upsize.tcl): SIGNOFF OPEN on the sdc 'tool:' rows only, setup
-+0.100 ns, hold +0.020 ns, worst data slew 0.681 ns.
-
-R17 (runs/route-7.rst) ran the detailed-route stage and every stage after it
-on a copy of R15's build up to its global route, at commit 9e85d6c, where
-nets that the antenna repair's global routes detour keep their old guides
-(flow/guides.tcl). Its sign-off call gave SIGNOFF OPEN: setup +0.114 ns,
-hold +0.035 ns, and 11 pins over the slew limit at the slow corner (worst
-0.903 ns), all on one net driven by a `buf_2`, against R15's 27. R16
-(runs/route-6.rst) ran the ECO stage with its repairs on and every untouched
-net held, on R15's routed database: SIGNOFF FAIL, with R15's slew misses
-and one met1 spacing error between a rerouted and a held net, so the ECO
-stage's repairs stay off.
+R25 ran every stage, from the grade set-up on, on 8 threads and took
+3 h 09 min (2 h 19 min to the GDS). The ECO stage on its routed database
+removed the chained buffers of the failing setup paths, repaired setup and hold and one antenna
+net, and routed the changed nets with the others held. Every figure in the
+table comes from R25's build. Timing figures that pass through a memory rest
+on the memories' typical-only Liberty views, scaled by the grade, and are
+estimates. runs/route-9.rst records R22 to R25, runs/route-8.rst R20 and
+R21, and runs/runs.rst lists every run.
 
 What is open, in order of weight:
 
 - Clock trunk layers (the project's own check), after three attempts: in
-  R20, 175 of 178 trunk nets carry wiring outside the rule: low-layer
-  pieces beyond pin access (339 from one pin over 1.6 um, 122 joining
-  pins, 24 away from pins) and 10 nets with met5. Every trunk net has the
-  double rule and is at least 0.60 um wide on met3 and met4. The
+  R25, 165 of 168 trunk nets carry wiring outside the rule: low-layer
+  pieces beyond pin access (392 from one pin over 1.6 um, 122 joining
+  pins, 26 away from pins) and 10 nets with met5 (R20: 175 of 178).
+  Every trunk net has the double rule and is at least 0.60 um wide on met3 and met4. The
   attempts: (1) R10, the trunk with the double rule and the met3/met4
   layer range from the tree stage on, and met3 and met4 at full capacity
   at global route: 129 of 132 nets outside; (2) R12, the trunk rebuilt
@@ -94,27 +76,37 @@ What is open, in order of weight:
   congestion, and the router has no per-net layer
   range. The met5 pieces come from the global route's guides; with those
   moved to met3 the trial had none. What limits it is the router.
-- Repair on the routed database stays off. The ECO stage can route with
-  every untouched net held as special wiring (flow/hold.tcl,
-  flow/eco_route.tcl, one router session per route), but in R16 its
-  repairs did not mend R15's slew misses and sign-off found one met1
-  spacing error between a rerouted net and a held one, which the router had
-  not reported. With the repairs off, the stage only extracts and saves.
-- Hold at the fast corner has +0.021 ns in R20 (R17 +0.035 ns), and the
-  flow's own extraction at the ECO stage read that scan input at -0.007 ns.
-  The global-route stage's upsizing (flow/upsize.tcl) does not leave
-  registers out: it took the path's launch register from `sdfxtp_1` to
-  `sdfxtp_2`, which shortened its clock-to-output on a scan path whose
-  capture clock comes 0.445 ns later. A weakness, not mended.
+- Setup is met by 0.001 ns in R25, at lane 0's rotator
+  (`direction[6]_reg` to `x[67]_reg`), so any change to the routed nets
+  near it can lose it. Before its ECO stage, R25's routed database missed
+  setup by 0.035 ns on 3 endpoints. The ECO stage routes its changed nets
+  with every other net held (flow/hold.tcl, flow/eco_route.tcl), and those
+  routes can come out longer than the first ones: in R23 a resize and four
+  pin swaps by repair_timing cost the rotator path 0.17 ns once routed.
+  R16's met1 spacing error between a rerouted and a held net was not seen
+  again, but its cause is not known. The repair stage's rebuffering can
+  leave buffer chains that no wire needs (five `buf_2` within 15 um on the
+  rotator path); the ECO stage removes such chains on failing paths only,
+  and the repair stage was not changed.
+- The global-route stage's upsizing (flow/upsize.tcl) does not leave
+  registers out, which shortened a launch register's clock-to-output on
+  R20's worst hold path. R25's worst hold is +0.045 ns at the fast corner,
+  on a scan path between two of the Doppler filter's state rows. A
+  weakness, not mended.
 - The useful skew (flow/skew.tcl) does not keep port registers out of its
-  choice. In R20 the port-register skew of `clk_core` at the slow corner is
-  0.482 ns against sign-off's limit of 0.5 ns (R19: 0.487 ns).
+  choice. In R25 the port-register skew of `clk_core` at the slow corner is
+  0.190 ns against sign-off's limit of 0.5 ns (R20: 0.482 ns). A weakness,
+  not mended.
 - The sign-off command reads the memories' early check derate at the slow
   corner (0.4993) as helping. The memories' hold times are negative, so the
   factor tightens their hold checks, as the grade requires. This is listed
-  as a fault of the command (a "tool:" row), seen again in R12 to R21 under
+  as a fault of the command (a "tool:" row), seen again in R12 to R25 under
   signoff 1.6d, and the grade check stands in.
 
+Closed in R25: the commit's rate and latency (the bench case `commit`,
+298.2 kS/s and 3781 ns on the frozen RTL), by the staged commit and the
+two-word copy, and the hand-off models' missing grade, by the views flow
+timing every model arc with and without the derates (see Hand-off).
 Closed in R20: the trunk net without the double rule. The tree stage set
 the rule before its detour round the memories, and one detour left
 `clkbuf_trunk_34_clk` driving only the new buffer, a trunk net with the
@@ -139,6 +131,18 @@ cells are kept off it), the npc.2 DRC error (`and2_0` padded), and the
 clock pins that the tree builder leaves without a net.
 
 ## Releases
+
+Release 1.3 is the commit whose message begins "Release 1.3 hand-off", with
+the layout, netlist and views of run R25. Every stage of R25 ran on commit
+6133e8e from an empty build folder; the commits between 6133e8e and release
+1.3 carry R25's records, this README, the hand-off notes and the pending
+list, and change no input of the build. It is not signed off: R25's
+sign-off verdict was SIGNOFF OPEN, with the sdc check open on its 'tool:'
+rows, and of the project's own checks the
+clock-layer check fails, as listed above. It contains the RTL of commit
+4f09284 (the staged commit, see RTL freeze), Liberty models with the grade
+in every arc, and `make handoff RUN=R25` collects the hand-off set below
+from R25's build with a manifest of checksums.
 
 Release 1.2 is the commit whose message begins "Release 1.2 hand-off", with
 the layout, netlist and views of run R20. Every stage of R20 ran on commit
@@ -182,7 +186,7 @@ order, the clock-layer report, the run table, this README and the hand-off
 notes (doc/handoff.rst). To rebuild it:
 
     make signoff
-    make handoff RUN=R20
+    make handoff RUN=R25
 
 `make handoff` rebuilds nothing. It checks that every item is present and
 comes from the same build as the sign-off report, and writes
@@ -261,16 +265,18 @@ four-state reset simulation on the RTL and the synthesized netlist. CI
 places lightly, in build/ci, with global placement that has no timing weights
 and legal placement without electrical or setup repair, because none of its
 checks judges slew or slack. A clean run of .ci/run took 9.5 minutes on 4
-threads beside a sign-off run (commit 1ad2a91) and 7.5 minutes on an
-otherwise idle machine (commit eb4fde0). `make place` builds the
+threads beside a sign-off run, on a newly set-up machine with an empty
+HOME (commit 6133e8e), and 7.5 minutes on an otherwise idle machine
+(commit eb4fde0). `make place` builds the
 full flow through legal placement in build/chsim.
 
     make signoff
 
-builds the flow to GDS from whatever is missing (3 h 22 min on 8 threads
-from an empty build folder in R20: global placement 53 minutes, detailed
-routing with its antenna rounds 85, the sign-off command 28 and the
-project's own checks 14), then runs the full sign-off command and
+builds the flow to GDS from whatever is missing (3 h 09 min on 8 threads
+from an empty build folder in R25: global placement 46 minutes, detailed
+routing with its antenna rounds 66, the ECO stage 8, the sign-off command
+34 and the project's own checks 16),
+then runs the full sign-off command and
 the project's own checks on the final layout: the grade check of the derates
 and limits that the sign-off run read, the clock slew at every pin of the
 clock tree in both modes at the slow, typical and fast corners (fails over
