@@ -103,10 +103,9 @@ What is open, in order of weight:
   as a fault of the command (a "tool:" row), seen again in R12 to R25 under
   signoff 1.6d, and the grade check stands in.
 
-Closed in R25: the commit's rate and latency (the bench case `commit`,
-298.2 kS/s and 3781 ns on the frozen RTL), by the staged commit and the
-two-word copy, and the hand-off models' missing grade, by the views flow
-timing every model arc with and without the derates (see Hand-off).
+Closed in R25: the commit's rate and latency, by the staged commit and
+the two-word copy (see RTL freeze), and the hand-off models' missing grade
+(see Hand-off).
 Closed in R20: the trunk net without the double rule. The tree stage set
 the rule before its detour round the memories, and one detour left
 `clkbuf_trunk_34_clk` driving only the new buffer, a trunk net with the
