@@ -211,7 +211,11 @@ pieces from one pin over 1.6 um, 122 joining pins, 26 away from pins, 10
 nets with met5). The views check, with the derates on the flat side and
 models that carry them, gives model less flat slack of at most +0.001 ns
 for setup and -0.001 ns for hold (``m_axis_tdata[24]``, slow corner), 0
-ports over 0.05 ns.
+ports over 0.05 ns. ``make views-selftest`` on R25's build writes the
+models without derates, as release 1.2 has them, and the same check fails
+on them: model less flat slack up to +0.860 ns for setup (``scan_out[0]``)
+and +0.500 ns for hold (``scan_in[0]``) at the slow corner, with 180, 162
+and 116 ports over 0.05 ns at the slow, typical and fast corners.
 
 The layout and clock-tree pictures (runs/routed.png, runs/clock_tree.png)
 are R25's, from ``make routed-image`` and ``make clock-image``. CI
