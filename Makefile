@@ -25,7 +25,7 @@ export MEMORY_LIBS
 
 STAMP    := flow/stamp.sh
 OPENROAD := openroad -no_init -exit
-COMMON   := flow/config.tcl flow/layer_rc.tcl flow/stamp.sh
+COMMON   := flow/config.tcl flow/layer_rc.tcl flow/stamp.sh $(GRADE)/cells/sky130_fd_sc_hd.lef
 
 .PHONY: all grade synth scan floorplan pdn global place ci-flow early check-floorplan image lanes clean-flow FORCE
 .PHONY: model-check xprop-check scan-check signoff-sources ci cts global_route route finish gds

@@ -6,7 +6,9 @@ set threads $::env(THREADS)
 set kit     $::env(PDK_ROOT)/sky130A/libs.ref
 
 set tech_lef    $kit/sky130_fd_sc_hd/techlef/sky130_fd_sc_hd__nom.tlef
-set cell_lefs   [list $kit/sky130_fd_sc_hd/lef/sky130_fd_sc_hd.lef $kit/sky130_fd_sc_hd/lef/sky130_ef_sc_hd.lef]
+# The cell LEF is the grade's copy, whose antenna diode has no gate area
+# (scripts/grade_setup.py)
+set cell_lefs   [list $grade/cells/sky130_fd_sc_hd.lef $kit/sky130_fd_sc_hd/lef/sky130_ef_sc_hd.lef]
 set memory_lefs [lsort [glob $grade/lef/*.lef]]
 set memory_libs [lsort [glob $grade/lib/*.lib]]
 set slow_lib    $kit/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
