@@ -254,9 +254,10 @@ clean-flow:
 FORCE:
 
 # Clock checks, hand-off views, the grade check, the hand-off, and the
-# correlation and memory reports
+# correlation and memory reports, and the GDS antenna check
 include mk/clockchecks.mk
 include mk/views.mk
 include mk/handoff.mk
 include mk/correlation.mk
 include mk/memory.mk
+include mk/antenna.mk

@@ -36,6 +36,7 @@ step signoff       signoff_verdict
 step grade         make --no-print-directory grade-check SIGNOFF_OUT="$SIGNOFF_OUT"
 step clock-slew    make --no-print-directory clock-slew
 step clock-layers  make --no-print-directory clock-layers
+step antenna-gds   make --no-print-directory antenna-gds
 step floorplan     make --no-print-directory check-floorplan CHECK_STAGE=9_final
 step scan          make --no-print-directory scan-check CHECK_STAGE=9_final
 step xprop         make --no-print-directory xprop-check
