@@ -43,6 +43,10 @@ GDS = {
 STACK = ["li1", "mcon", "met1", "via", "met2", "via2", "met3", "via3", "met4", "via4", "met5"]
 METALS = ["li1", "met1", "met2", "met3", "met4", "met5"]
 DIODE_CELL = "sky130_fd_sc_hd__diode_2"
+# The report also lists the nets nearest the limit that pass: those over this
+# share of it, the closest few of the whole layout
+NEAREST_SHARE = 0.5
+NEAREST = 10
 
 
 def fail(message):
@@ -174,6 +178,7 @@ def extract(arguments, layer, rules, queue_result):
     checked = 0
     gates_total = 0.0
     over = []
+    nearest = []
     for net in circuit.each_net():
         gate_area = l2n.shapes_of_net(net, gate, True).area() * dbu * dbu
         if gate_area <= 0:
@@ -189,15 +194,17 @@ def extract(arguments, layer, rules, queue_result):
             continue
         diffusion = l2n.shapes_of_net(net, sd, True).merged().area() * dbu * dbu
         limit = pwl_limit(points, diffusion)
-        if ratio > limit:
+        if ratio > limit or ratio > NEAREST_SHARE * limit:
             members = []
             for pin_ref in net.each_subcircuit_pin():
                 subcircuit = pin_ref.subcircuit()
                 members.append((subcircuit.circuit_ref().name, subcircuit.trans.disp.x, subcircuit.trans.disp.y,
                                 str(subcircuit.trans), pin_ref.pin().name()))
-            over.append({"layer": layer, "ratio": ratio, "limit": limit, "side": side, "gate": gate_area,
-                         "diffusion": diffusion, "members": members})
-    queue_result.put({"layer": layer, "checked": checked, "gate_total": gates_total, "over": over})
+            item = {"layer": layer, "ratio": ratio, "limit": limit, "side": side, "gate": gate_area,
+                    "diffusion": diffusion, "members": members}
+            (over if ratio > limit else nearest).append(item)
+    nearest = sorted(nearest, key=lambda item: -item["ratio"] / item["limit"])[:NEAREST]
+    queue_result.put({"layer": layer, "checked": checked, "gate_total": gates_total, "over": over, "nearest": nearest})
 
 
 def centre_of(master, sizes, trans_text, x, y):
@@ -304,12 +311,14 @@ def main():
              f"# rules: THICKNESS and ANTENNADIFFSIDEAREARATIO of {arguments.tech_lef}",
              "# layer  nets with gates and wires on the layer  nets over the limit"]
     violations = []
+    nearest = []
     for layer in METALS:
         result = results[layer]
         if result["checked"] == 0 or result["gate_total"] <= 0:
             fail(f"no net with gates has wires on {layer}")
         lines.append(f"# {layer:6} {result['checked']:8d} {len(result['over']):6d}")
-        for item in result["over"]:
+        nearest += result["nearest"]
+        for item in result["over"] + result["nearest"]:
             named = []
             net_names = set()
             for master, _, _, trans_text, pin in item["members"]:
@@ -325,11 +334,17 @@ def main():
                 fail(f"a net over the limit on {layer} has DEF nets {sorted(net_names)} ({', '.join(named[:4])})")
             item["net"] = net_names.pop()
             item["pins"] = named
-            violations.append(item)
+        violations += result["over"]
+    def line(item):
+        return (f"{item['net']} {item['layer']} {item['ratio']:.0f} {item['limit']:.0f} {item['side']:.2f} "
+                f"{item['gate']:.4f} {item['diffusion']:.4f} {' '.join(sorted(item['pins']))}")
+
+    lines.append(f"# nets nearest the limit that pass (over {NEAREST_SHARE:.0%} of it, the closest {NEAREST}):")
+    for item in sorted(nearest, key=lambda item: -item["ratio"] / item["limit"])[:NEAREST]:
+        lines.append("#   " + line(item))
     lines.append("# net layer ratio limit side_area_um2 gate_area_um2 diffusion_um2 pins")
     for item in sorted(violations, key=lambda item: -item["ratio"] / item["limit"]):
-        lines.append(f"{item['net']} {item['layer']} {item['ratio']:.0f} {item['limit']:.0f} {item['side']:.2f} "
-                     f"{item['gate']:.4f} {item['diffusion']:.4f} {' '.join(sorted(item['pins']))}")
+        lines.append(line(item))
     verdict = (f"antenna_gds: FAIL: {len(violations)} nets over the limit" if violations
                else "antenna_gds: PASS: no net over the limit on li1 to met5")
     lines.append(verdict)
