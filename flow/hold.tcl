@@ -130,6 +130,30 @@ proc clear_access_points {} {
 }
 
 # Net names in the detailed router's violation report
+# Nets of a whole-layout check (drt::check_drc) in violations between two
+# objects on met1 to met5 or the vias between them. A violation of one net
+# alone is left out: the check reads the clock nets of the double rule
+# against that rule, and sign-off holds them to the LEF's spacing (35 such
+# markers on met3 in R27, none of which sign-off counts).
+proc layout_violation_nets {report} {
+  set names {}
+  set sources {}
+  set handle [open $report]
+  while {[gets $handle line] >= 0} {
+    if {[regexp {^\s*srcs:\s*(.*)$} $line -> found]} {
+      set sources [lsort -unique [split [string trim $found] " "]]
+      continue
+    }
+    if {![regexp {on Layer (\S+)\s*$} $line -> layer]} continue
+    if {![regexp {^(met[1-5]|via[2-4]?)$} $layer] || [llength $sources] < 2} continue
+    foreach source $sources {
+      if {[regexp {^net:(.+)$} $source -> name]} { dict set names $name 1 }
+    }
+  }
+  close $handle
+  return [dict keys $names]
+}
+
 proc violation_nets {report} {
   set names {}
   set handle [open $report]
