@@ -107,7 +107,7 @@ $(BUILD)/.global_route.hash: $(BUILD)/.route_repair.hash FORCE
 $(BUILD)/.detail_route.hash: $(BUILD)/.global_route.hash FORCE
 	@$(STAMP) $@ $< flow/route_detail.tcl flow/guides.tcl $(COMMON)
 $(BUILD)/.eco.hash: $(BUILD)/.detail_route.hash FORCE
-	@$(STAMP) $@ $< flow/eco.tcl flow/eco_route.tcl flow/eco_final.tcl flow/eco_lib.tcl flow/hold.tcl ECO_ROUTES=$(ECO_ROUTES) flow/corners.tcl sdc/chsim_flow.sdc sdc/chsim_func.sdc $(GRADE_TIMING) PDK_ROOT=$(PDK_ROOT) $(COMMON)
+	@$(STAMP) $@ $< flow/eco.tcl flow/eco_route.tcl flow/eco_check.tcl flow/eco_final.tcl flow/eco_lib.tcl flow/hold.tcl ECO_ROUTES=$(ECO_ROUTES) flow/corners.tcl sdc/chsim_flow.sdc sdc/chsim_func.sdc $(GRADE_TIMING) PDK_ROOT=$(PDK_ROOT) $(COMMON)
 $(BUILD)/.final.hash: $(BUILD)/.eco.hash FORCE
 	@$(STAMP) $@ $< flow/finish.tcl $(COMMON)
 $(BUILD)/.gds.hash: $(BUILD)/.final.hash FORCE
@@ -131,15 +131,21 @@ $(BUILD)/8_detail_route.odb: $(BUILD)/.detail_route.hash $(BUILD)/7_global_route
 	@cat $(BUILD)/8_detail_route.rpt
 
 # The ECO stage: repairs on the routed database (flow/eco.tcl), then
-# detailed routes in sessions of their own while flow/eco.tcl or the last
-# route leaves a to-do file, ECO_ROUTES of them at most, then extraction and
-# the stage database (flow/eco_final.tcl)
+# detailed routes in sessions of their own while flow/eco.tcl, the last
+# route or the whole-layout check after a clean route (flow/eco_check.tcl)
+# leaves a to-do file, ECO_ROUTES of them at most, then extraction and the
+# stage database (flow/eco_final.tcl)
 $(BUILD)/8_1_eco.odb: $(BUILD)/.eco.hash $(BUILD)/8_detail_route.odb
 	$(OPENROAD) flow/eco.tcl > $(BUILD)/8_1_eco.log 2>&1 || (tail -20 $(BUILD)/8_1_eco.log; false)
 	@round=1; while [ -f $(BUILD)/8_1_eco.todo ] && [ $$round -le $(ECO_ROUTES) ]; do \
 	  ECO_ROUND=$$round $(OPENROAD) flow/eco_route.tcl > $(BUILD)/8_1_eco_route_$$round.log 2>&1 \
 	    || { tail -20 $(BUILD)/8_1_eco_route_$$round.log; exit 1; }; \
 	  grep "^eco route" $(BUILD)/8_1_eco_route_$$round.log; \
+	  if [ ! -f $(BUILD)/8_1_eco.todo ]; then \
+	    ECO_ROUND=$$round $(OPENROAD) flow/eco_check.tcl > $(BUILD)/8_1_eco_check_$$round.log 2>&1 \
+	      || { tail -20 $(BUILD)/8_1_eco_check_$$round.log; exit 1; }; \
+	    grep "^eco check" $(BUILD)/8_1_eco_check_$$round.log; \
+	  fi; \
 	  round=$$((round + 1)); \
 	done
 	@if [ -f $(BUILD)/8_1_eco_routed.odb ]; then \

@@ -36,19 +36,6 @@ release_nets $held
 # third.
 set names [violation_nets $report]
 
-# The router judges the routed nets against the held ones as special
-# wiring. Sign-off's routing check reads every net as regular wiring
-# (drt::check_drc), and in R27 it found what the router's count had not: two
-# met1 spacing errors between a rerouted net and a held one, as in R16, and
-# a held wire across a cell that setup repair had resized (a short). Once a
-# route is clean by the router's count, the whole layout is checked that
-# way, and the nets of its violations lose their wires for the next route.
-if {![llength $names]} {
-  set check $build/8_1_eco_check_$round.rpt
-  drt::check_drc -output_file $check -marker_name eco_check
-  set names [layout_violation_nets $check]
-  puts "eco route $round: whole-layout check, [llength $names] nets in violations between two objects"
-}
 foreach name $names {
   set net [$block findNet $name]
   if {$net eq "NULL"} { error "eco route: no net $name in $report" }
