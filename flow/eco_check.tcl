@@ -1,14 +1,12 @@
 # Whole-layout routing check of the ECO stage, in a session of its own after
 # a route that is clean by the router's count. The route sessions judge the
-# rerouted nets against the held ones as special wiring. Sign-off's routing
-# check reads every net as regular wiring (drt::check_drc), and in R27 it
-# found what the router's count had not: two met1 spacing errors between a
-# rerouted net and a held one, as in R16, and a held wire of net23015 across
-# the cell _078807_, which setup repair had sized up (a short). The check
-# run inside the route session, on the router's own design, found none of
-# them (R28's first attempt); run on the saved database it finds all five
-# nets. The nets of its violations between two objects on met1 to met5 lose
-# their wires, and the to-do file asks for another route.
+# rerouted nets against the held ones as special wiring, so spacing errors
+# between a rerouted and a held net, and held wires across a cell that the
+# ECO resized, do not show in the router's count. This check reads the saved
+# database with every net as regular wiring (drt::check_drc), as sign-off's
+# routing check does; inside the route session it would read the router's
+# own design instead. The nets of its violations between two objects on met1
+# to met5 lose their wires, and the to-do file asks for another route.
 source flow/config.tcl
 source flow/hold.tcl
 

@@ -133,8 +133,7 @@ proc clear_access_points {} {
 # Nets of a whole-layout check (drt::check_drc) in violations between two
 # objects on met1 to met5 or the vias between them. A violation of one net
 # alone is left out: the check reads the clock nets of the double rule
-# against that rule, and sign-off holds them to the LEF's spacing (35 such
-# markers on met3 in R27, none of which sign-off counts).
+# against that rule, and sign-off holds them to the LEF's spacing.
 proc layout_violation_nets {report} {
   set names {}
   set sources {}

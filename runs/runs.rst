@@ -34,13 +34,16 @@ R21    sign-off               +0.053    0.00      +0.021     0         0     78,
 R22    sign-off               -0.035    -0.070    +0.045     0         0     79,545   745,406      empty build folder, fresh clone at 4f09284 (staged commit)
 R23    GDS                    -0.202    --        --         0         --    79,545   745,406      R22 routed database, ECO repairs on (flow extraction)
 R24    sign-off               +0.001    0.00      +0.045     0         0     79,545   745,406      R22 routed database, ECO with chained buffers removed, 7d671e4
-R25    sign-off               WNS25     TNS25     HLD25      0         DRC25 79,545   745,406      empty build folder, fresh clone at 6133e8e; release 1.3
+R25    sign-off               +0.001    0.00      +0.045     0         0     79,545   745,406      empty build folder, fresh clone at 6133e8e; release 1.3
+R26    GDS                    --        --        --         0         --    79,545   745,406      empty build folder, fresh clone at d7f786f (R25 rebuilt, antenna cause)
+R27    sign-off               +0.022    0.00      +0.044     0         2     79,545   745,406      empty build folder, fresh clone at 68d91a5 (grade's cell LEF)
+R28    sign-off               +0.022    0.00      +0.044     0         0     79,545   745,406      R27 routed database, ECO with the whole-layout check, 2ec84cc
 =====  =====================  ========  ========  =========  ========  ====  =======  ===========  =================================================
 
 R6's figures are the extracted timing of its routed database (flow/eco.tcl's
 report), and its DRC count is the detailed router's. R9's are those of its
 repair stage on the calibrated placement estimate, since its build was lost
-before detailed routing. R10's, R12 to R22's, R24's and R25's are the sign-off run's, R23's those of the flow's own extraction at its ECO stage, and R11's
+before detailed routing. R10's, R12 to R22's, R24's, R25's, R27's and R28's are the sign-off run's, R23's those of the flow's own extraction at its ECO stage, R26 has only its GDS (its sign-off call was stopped, R25's layout being the same), and R11's
 those of its tree stage (R11 was stopped in its first global route). R7's are those of its
 global routes, since it was stopped in detailed routing. R8's are the
 sign-off run's, with parasitics extracted from the final layout.
@@ -95,3 +98,8 @@ Records
   (R22), two ECOs on its routed database (R23, and R24 with chained buffers
   removed), and the same flow from an empty build folder (R25); R25 is the
   README table's run and release 1.3.
+- R26 to R28: ``route-10.rst``, the antenna diode's gate area in the kit's
+  cell LEF, found on R26 (d7f786f rebuilt) with the new antenna check on
+  the GDS, the flow with the grade's copy of the cell LEF (R27), and the
+  ECO stage again with a whole-layout routing check (R28, on R27's routed
+  database); R28 is the README table's run.

@@ -238,11 +238,11 @@ def copy_cell_lef(source, target):
 
     The kit's LEF states ANTENNAGATEAREA 0.4347 on the antenna diode's pin, as
     well as its diffusion area, but the diode's layout has diffusion only, no
-    gate. With that value every diode added to a net also added gate area, so
-    check_antennas and repair_antennas divided the wire's side area by gates
-    that the GDS does not have. The copy drops the gate area of antenna cells
-    (CLASS CORE ANTENNACELL) and gives any signal input without one a gate
-    area of 0.06, as the memories' copies do.
+    gate. With that value check_antennas and repair_antennas count each diode
+    as gate too, and divide a wire's side area by gates that the GDS does not
+    have. The copy drops the gate area of antenna cells (CLASS CORE
+    ANTENNACELL) and gives any signal input without one a gate area of 0.06,
+    as the memories' copies do.
     """
     text = open(source).read()
     removed = []

@@ -10,59 +10,66 @@ input and the faded samples leave on an AXI4-Stream output. The block is one
 flat level, `chsim`, on sky130hd with six SRAM macros and an 82 MHz core clock,
 built for 15 years of continuous rack operation.
 
-![routed layout of run R25](runs/routed.png)
+![routed layout of run R28](runs/routed.png)
 
 ## Targets and results
 
-The design is not signed off. The latest run is R25: `make signoff` of
-commit 6133e8e in a fresh clone, from an empty build folder, with the
-sign-off call renewing runs/signoff.csv (`--record`). Its verdict was
-SIGNOFF OPEN: 27 checks pass, and the one check that is open, sdc, is open
-only on its two 'tool:' rows; the record check does not apply to a call
-that writes the record. Setup and hold are met in both modes at every
-corner, no data pin is over the slew limit, and DRC, LVS and antennas are clean. Of the project's
-own checks, all pass but the clock-layer check. Only SIGNOFF PASS is signed
-off. Release 1.3 comes from run R25, release 1.2 from run R20, release 1.1
-from run R12 and release 1.0 from run R10 (all SIGNOFF OPEN). The misses
-that remain are listed below, each with its best figure, its cause and the
+The design is not signed off. The latest run is R28: the ECO stage and every
+stage after it, at commit 2ec84cc, on a copy of R27's build folder, which is
+`make signoff` of commit 68d91a5 from an empty build folder; the sign-off
+call renewed runs/signoff.csv (`--record`). Its verdict was SIGNOFF OPEN: 27
+checks pass, and the one check that is open, sdc, is open only on its two
+'tool:' rows; the record check does not apply to a call that writes the
+record. Setup and hold are met in both modes at every corner, no data pin is
+over the slew limit, and DRC, LVS, routing and antennas are clean. Of the
+project's own checks, all pass but the clock-layer check; the antenna check
+on the GDS passes. Only SIGNOFF PASS is signed off. Release 1.3 comes from
+run R25, release 1.2 from run R20, release 1.1 from run R12 and release 1.0
+from run R10 (all SIGNOFF OPEN); release 1.3's layout has nets over the
+antenna limit on the GDS (see Releases). R28 is no release. The misses that
+remain are listed below, each with its best figure, its cause and the
 attempts made, and in signoff/pending.
 
 | target | specification | result | run |
 |---|---|---|---|
-| sustained rate, both paths with 256 taps | at least 310 kS/s | 316.6 kS/s | R25 sign-off, bench `workload` |
-| rate with a commit at every 256-tap sample | at least 310 kS/s (264 core cycles a sample) | 314.2 kS/s, no output interval over 264 core plus 2 stream cycles | R25 sign-off, bench `commit` |
-| latency, idle lane, 256 taps | at most 3752 ns | 3531 ns | R25 sign-off, bench `latency` |
-| latency directly behind a packet of its path (up to 16 words), idle lane | at most 3752 ns | 3688 ns | R25 sign-off, bench `commit` |
-| bench runs on the RTL and both netlists | all pass | all pass | R25 sign-off, bench and gatesim |
-| line and branch coverage | 90% | 99.8% and 99.6% | R25 sign-off, coverage |
-| mutants caught | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 | R25 sign-off, mutants |
-| logic cells (synthesized, buffers and ties aside) | at most 148,000 (planned 74,000) | 74,449 | R25 sign-off, size |
-| die area | at most 3,541,100 um2 (freeze outline) | 3,541,015 um2 (2371.30 x 1493.28 um) | R25 sign-off, goals |
-| setup, slow corner, 82 MHz, extracted | met | met in both modes, worst +0.001 ns (func) | R25 sign-off, slack |
-| hold, slow and fast corners, extracted | met | met in both modes, worst +0.045 ns (fast corner) | R25 sign-off, slack |
-| clock slew at register pins, typical corner | at most 150 ps | met, worst 124 ps | R25 sign-off, clocks |
-| clock slew at every tree pin, every corner and mode | at most 0.40 ns | met, worst 0.307 ns at the slow corner | R25, make clock-slew |
-| clock trunk on met3 and met4 at double width | no exception | 165 of 168 trunk nets with wiring outside the rule | R25, make clock-layers |
-| data slew | at most 0.75 ns | met at every corner, worst 0.689 ns at ss | R25 sign-off, electrical |
-| DRC, LVS, antennas | clean | clean | R25 sign-off |
-| static IR drop per rail | at most 3% | 0.060% (VSS), 0.053% (VDD), an estimate | R25 sign-off, ir |
-| power on the workload, typical corner | (recorded) | 154.5 mW, an estimate (the memories count only as their Liberty states) | R25 sign-off, power |
+| sustained rate, both paths with 256 taps | at least 310 kS/s | 316.6 kS/s | R28 sign-off, bench `workload` |
+| rate with a commit at every 256-tap sample | at least 310 kS/s (264 core cycles a sample) | 314.2 kS/s, no output interval over 264 core plus 2 stream cycles | R28 sign-off, bench `commit` |
+| latency, idle lane, 256 taps | at most 3752 ns | 3531 ns | R28 sign-off, bench `latency` |
+| latency directly behind a packet of its path (up to 16 words), idle lane | at most 3752 ns | 3688 ns | R28 sign-off, bench `commit` |
+| bench runs on the RTL and both netlists | all pass | all pass | R28 sign-off, bench and gatesim |
+| line and branch coverage | 90% | 99.8% and 99.6% | R28 sign-off, coverage |
+| mutants caught | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 | R28 sign-off, mutants |
+| logic cells (synthesized, buffers and ties aside) | at most 148,000 (planned 74,000) | 74,449 | R28 sign-off, size |
+| die area | at most 3,541,100 um2 (freeze outline) | 3,541,015 um2 (2371.30 x 1493.28 um) | R28 sign-off, goals |
+| setup, slow corner, 82 MHz, extracted | met | met in both modes, worst +0.022 ns (func) | R28 sign-off, slack |
+| hold, slow and fast corners, extracted | met | met in both modes, worst +0.044 ns (fast corner) | R28 sign-off, slack |
+| clock slew at register pins, typical corner | at most 150 ps | met, worst 124 ps | R28 sign-off, clocks |
+| clock slew at every tree pin, every corner and mode | at most 0.40 ns | met, worst 0.309 ns at the slow corner | R28, make clock-slew |
+| clock trunk on met3 and met4 at double width | no exception | 165 of 168 trunk nets with wiring outside the rule | R28, make clock-layers |
+| data slew | at most 0.75 ns | met at every corner, worst 0.727 ns at ss | R28 sign-off, electrical |
+| DRC, LVS, antennas | clean | clean | R28 sign-off |
+| antenna ratio on the GDS, every metal, with the metal and gates inside cells and memories | no net over the technology LEF's limit | no net over it; the closest is at 70% of its limit (`_024636_`, met4) | R28, make antenna-gds |
+| static IR drop per rail | at most 3% | 0.060% (VSS), 0.053% (VDD), an estimate | R28 sign-off, ir |
+| power on the workload, typical corner | (recorded) | 154.5 mW, an estimate (the memories count only as their Liberty states) | R28 sign-off, power |
 
-R25 ran every stage, from the grade set-up on, on 8 threads and took
-3 h 09 min (2 h 19 min to the GDS). The ECO stage on its routed database
-removed the chained buffers of the failing setup paths, repaired setup and hold and one antenna
-net, and routed the changed nets with the others held. Every figure in the
-table comes from R25's build. Timing figures that pass through a memory rest
-on the memories' typical-only Liberty views, scaled by the grade, and are
-estimates. runs/route-9.rst records R22 to R25, runs/route-8.rst R20 and
-R21, and runs/runs.rst lists every run.
+R27 ran every stage, from the grade set-up on, on 7 cores with 8 threads
+and took 2 h 41 min to the GDS; its sign-off failed on routing, DRC and LVS
+errors that its ECO stage's routes had left. R28 reran the ECO stage on
+R27's routed database with the whole-layout check (flow/eco_check.tcl),
+which found those five nets and had them routed again, then finishing,
+GDS, the sign-off call and the project's own checks. Every figure in the
+table comes from R28's build. Timing figures that pass through a memory
+rest on the memories' typical-only Liberty views, scaled by the grade, and
+are estimates. runs/route-10.rst records R26 to R28, runs/route-9.rst R22
+to R25, and runs/runs.rst lists every run.
 
 What is open, in order of weight:
 
 - Clock trunk layers (the project's own check), after three attempts: in
-  R25, 165 of 168 trunk nets carry wiring outside the rule: low-layer
-  pieces beyond pin access (392 from one pin over 1.6 um, 122 joining
-  pins, 26 away from pins) and 10 nets with met5 (R20: 175 of 178).
+  R28, 165 of 168 trunk nets carry wiring outside the rule: low-layer
+  pieces beyond pin access (398 from one pin over 1.6 um, 125 joining
+  pins, 27 away from pins) and 9 nets on upper layers other than met3 and
+  met4 (R25: 165 of 168, with 10 such nets; R20: 175 of 178).
   Every trunk net has the double rule and is at least 0.60 um wide on met3 and met4. The
   attempts: (1) R10, the trunk with the double rule and the met3/met4
   layer range from the tree stage on, and met3 and met4 at full capacity
@@ -76,33 +83,55 @@ What is open, in order of weight:
   congestion, and the router has no per-net layer
   range. The met5 pieces come from the global route's guides; with those
   moved to met3 the trial had none. What limits it is the router.
-- Setup is met by 0.001 ns in R25, at lane 0's rotator
+- Setup is met by 0.022 ns in R28, at lane 0's rotator
   (`direction[6]_reg` to `x[67]_reg`), so any change to the routed nets
-  near it can lose it. Before its ECO stage, R25's routed database missed
-  setup by 0.035 ns on 3 endpoints. The ECO stage routes its changed nets
+  near it can lose it. Before its ECO stage, R28's routed database missed
+  setup by 0.128 ns on 2 endpoints (R25: 0.035 ns on 3). The ECO stage routes its changed nets
   with every other net held (flow/hold.tcl, flow/eco_route.tcl), and those
   routes can come out longer than the first ones: in R23 a resize and four
   pin swaps by repair_timing cost the rotator path 0.17 ns once routed.
-  R16's met1 spacing error between a rerouted and a held net was not seen
-  again, but its cause is not known. The repair stage's rebuffering can
+  The repair stage's rebuffering can
   leave buffer chains that no wire needs (five `buf_2` within 15 um on the
   rotator path); the ECO stage removes such chains on failing paths only,
   and the repair stage was not changed.
 - The global-route stage's upsizing (flow/upsize.tcl) does not leave
   registers out, which shortened a launch register's clock-to-output on
-  R20's worst hold path. R25's worst hold is +0.045 ns at the fast corner,
-  on a scan path between two of the Doppler filter's state rows. A
+  R20's worst hold path. R28's worst hold is +0.044 ns at the fast corner,
+  on a scan path between two gain registers of lane 0's Doppler filter. A
   weakness, not mended.
 - The useful skew (flow/skew.tcl) does not keep port registers out of its
-  choice. In R25 the port-register skew of `clk_core` at the slow corner is
-  0.190 ns against sign-off's limit of 0.5 ns (R20: 0.482 ns). A weakness,
+  choice. In R28 the port-register skew of `clk_core` at the slow corner is
+  0.192 ns against sign-off's limit of 0.5 ns (R20: 0.482 ns). A weakness,
   not mended.
 - The sign-off command reads the memories' early check derate at the slow
   corner (0.4993) as helping. The memories' hold times are negative, so the
   factor tightens their hold checks, as the grade requires. This is listed
-  as a fault of the command (a "tool:" row), seen again in R12 to R25 under
-  signoff 1.6d, and the grade check stands in.
+  as a fault of the command (a "tool:" row), seen again in R12 to R25, R27
+  and R28 under signoff 1.6d, and the grade check stands in.
+- The antenna diodes load the nets that they protect. With the diode
+  counted as diffusion only, the flow adds more of them (2,436 in R28
+  against 2,095 in R26, R25's layout rebuilt), and the worst data slew rose from
+  0.689 ns (R25) to 0.727 ns in R28 (`_083043_/Y`, slow corner), against
+  the limit of 0.75 ns. Some nets carry many diodes (33 on `net22945`,
+  into lane 0's `sum_q[0]_reg/D`): the flow does not steer routes for
+  antennas, so a long met5 route is protected by diodes alone. A weakness,
+  not mended.
+- The antenna check on the GDS reads 1 to 2% below the ratios reported on
+  the GDS of commit d7f786f for four nets (8422 against 8508 on
+  `net22945`); the difference was not traced. Its figures agree with
+  check_antennas read with the grade's cell LEF.
 
+Closed in R28: antennas on the GDS and the ECO stage's routing errors.
+R28 has no net over the antenna limit on the GDS (`make antenna-gds`). The
+flow reads the grade's copy of the cell LEF (scripts/grade_setup.py), in
+which the antenna diode's pin has no gate area, as its layout has none; the
+kit's LEF states 0.4347 um2, with which check_antennas passes layouts that
+break the rule on the GDS, such as release 1.3's (see Releases). The ECO
+stage checks the whole layout with every net as regular wiring after each
+route that is clean by the router's count, in a session of its own, and
+routes the nets that the check names again (flow/eco_check.tcl), so that a
+rerouted net's spacing to a held one, and a held wire across a resized
+cell, are found before sign-off. runs/route-10.rst records both.
 Closed in R25: the commit's rate and latency, by the staged commit and
 the two-word copy (see RTL freeze), and the hand-off models' missing grade
 (see Hand-off).
@@ -132,7 +161,10 @@ clock pins that the tree builder leaves without a net.
 ## Releases
 
 Release 1.3 is the commit whose message begins "Release 1.3 hand-off", with
-the layout, netlist and views of run R25. Every stage of R25 ran on commit
+the layout, netlist and views of run R25. Its layout breaks the kit's
+antenna rule: on R26, the same commit rebuilt to the same layout, six nets
+are over the limit on the GDS (runs/route-10.rst), though its sign-off
+antenna check passed. Every stage of R25 ran on commit
 6133e8e from an empty build folder; the commits between 6133e8e and release
 1.3 carry R25's records, this README, the hand-off notes and the pending
 list, and change no input of the build. It is not signed off: R25's
@@ -251,6 +283,22 @@ so the factor tightens the check. The grade check (scripts/grade_check.py,
 run by `make signoff`) stands in and fails when a memory check derate
 loosens its check.
 
+The sign-off command's antenna check runs check_antennas on the final
+database, so it judges each cell by the LEF that the flow read. With the
+kit's cell LEF, check_antennas counts the antenna diode's pin as gate, which
+the diode's layout does not have, and passes nets that break the rule in
+the GDS. The flow reads the grade's copy of the cell LEF without that gate
+area, and the project's antenna check on the GDS (scripts/antenna_gds.py,
+run by `make signoff`) measures with the gates and metal that the layout
+has. `make antenna-gds-selftest` runs it on two small layouts, one of which
+must fail, and on a copy of the final GDS without the diodes' diffusion,
+which must fail. On R26's layout it names the same six nets outside the
+memories as check_antennas read with the grade's copy, with the same ratios
+and limits to the unit; check_antennas also names four nets into the
+memories, whose LEF gate area of 0.06 um2 is below their layouts' gates. It
+reads 1 to 2% below the ratios reported on the GDS of commit d7f786f for
+four of those nets; that difference was not traced.
+
 ## Test command
 
     make ci
@@ -263,23 +311,24 @@ floorplan and scan check and the scan shift simulation on it, and the
 four-state reset simulation on the RTL and the synthesized netlist. CI
 places lightly, in build/ci, with global placement that has no timing weights
 and legal placement without electrical or setup repair, because none of its
-checks judges slew or slack. A clean run of .ci/run took 9.5 minutes on 4
-threads beside a sign-off run, on a newly set-up machine with an empty
-HOME (commit 6133e8e), and 7.5 minutes on an otherwise idle machine
-(commit eb4fde0). `make place` builds the
+checks judges slew or slack. A clean run of .ci/run took 10.9 minutes on 4
+threads beside a sign-off run, with an empty HOME (commit 2ec84cc), and 7.5
+minutes on an otherwise idle machine (commit eb4fde0). `make place` builds the
 full flow through legal placement in build/chsim.
 
     make signoff
 
-builds the flow to GDS from whatever is missing (3 h 09 min on 8 threads
-from an empty build folder in R25: global placement 46 minutes, detailed
-routing with its antenna rounds 66, the ECO stage 8, the sign-off command
-34 and the project's own checks 16),
+builds the flow to GDS from whatever is missing (2 h 41 min to the GDS on 8
+threads and 7 cores from an empty build folder in R27: global placement 38
+minutes, detailed routing with its antenna rounds 93, the ECO stage 12; in
+R28 the ECO stage with its extra route and checks took 18 minutes, the
+sign-off command 30 and the project's own checks 17),
 then runs the full sign-off command and
 the project's own checks on the final layout: the grade check of the derates
 and limits that the sign-off run read, the clock slew at every pin of the
 clock tree in both modes at the slow, typical and fast corners (fails over
-0.40 ns), the clock trunk's layers and widths, utilization, pin sides and
+0.40 ns), the clock trunk's layers and widths, the antenna ratio of every
+metal on the GDS, utilization, pin sides and
 order and the freeze outline, the scan shift simulation through every chain,
 the four-state reset simulation, the logic-cell ceiling and the hand-off
 views (LEF, Liberty per corner, SPEF, netlist, constraints). Every step runs
